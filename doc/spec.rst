@@ -1,0 +1,389 @@
+Speckle-tracking persistence filter: specification
+===================================================
+
+The persistence filter ``spf`` takes the current detected frame from the scan converter, tracks its
+speckle against the previous detected frame, warps the previous persisted frame along the tracked motion
+and blends it with the current frame. The result goes to the frame-store DMA, which returns it as the
+previous persisted frame of the next frame. The block is one flat level in IHP SG13G2, clocked at
+115 MHz, with seven 512x64 single-port SRAMs.
+
+This document fixes every format, rounding rule and ordering that the output depends on, so that the
+reference model in ``model/`` and the RTL agree bit for bit. The ports and registers are specified in
+*Interface* (doc/interface.rst is its file), the review findings in *Design review*.
+
+Frames and streams
+------------------
+
+A frame is 256 pixels wide and H rows tall, where H is a multiple of 16 from 16 to 384. Pixels are
+unsigned 8-bit values. The four streams carry one 32-bit beat of four pixels each, with the leftmost
+pixel in bits 7:0. A row is 64 beats, ``tlast`` marks its last beat and ``tuser`` the first beat of a
+frame. Rows and beats are sent in raster order.
+
+A block is 16 x 16 pixels. Block ``(bx, by)`` covers columns 16bx to 16bx+15 and rows 16by to 16by+15,
+so a frame has 16 blocks in each of B = H/16 block rows. Its center is at (16bx+7.5, 16by+7.5).
+
+Each frame is paired with one frame of each input stream:
+
+* ``cur_``: the current detected frame n.
+* ``ref_``: the previous detected frame n-1, against which frame n is tracked.
+* ``prev_``: the previous persisted frame n-1, which is warped and blended.
+* ``out_``: the persisted frame n.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+``FRAME_ROWS`` and the enables ``TRACK_EN`` and ``BLEND_EN`` are sampled once per frame, in the cycle in
+which the ``cur_`` input accepts the first beat of the frame. The copy travels with the frame, so input,
+tracking and output of a frame all use the same settings, whatever software writes meanwhile.
+
+A frame is a *start frame* when it is the first frame after ``rst_n`` or when its height differs from
+that of the frame before it. A start frame takes no ``ref_`` or ``prev_`` frame, its vectors are all
+(0, 0) with score class 0, and its output equals its current frame. Every other frame takes exactly one
+``ref_`` frame and one ``prev_`` frame of its own height, in order. The DMA therefore sends nothing on
+``ref_`` and ``prev_`` for the first frame after reset or after a height change, and starts both
+streams with the frame start that pairs with the second frame.
+
+``TRACK_EN`` = 0 gives all vectors (0, 0) with score class 0 without correlating. ``BLEND_EN`` = 0 makes
+the output equal the current frame. Neither changes which ``ref_`` and ``prev_`` frames are consumed, so
+the DMA's sequence does not depend on the enables.
+
+Processing
+----------
+
+The following rules define the output of a frame that is not a start frame. All arithmetic is on
+integers. ``>>`` is an arithmetic shift of a two's complement value, so it rounds toward minus infinity.
+
+Correlation
+~~~~~~~~~~~
+
+Let c(x, y) be the current frame and r(x, y) the reference frame. For block (bx, by) with origin
+(x0, y0) = (16bx, 16by) and each offset (dx, dy) with dy in -8..+8 and dx in -L..+L, where
+L = (LANES-1)/2, the correlator forms over the 256 pixels (i, j) of the block, i and j in 0..15:
+
+=========  ======================================  ======
+sum        definition                              width
+=========  ======================================  ======
+S_c        sum of c(x0+i, y0+j)                    16 bits
+S_cc       sum of c(x0+i, y0+j)^2                  24 bits
+S_r        sum of r(x0+i+dx, y0+j+dy)              16 bits
+S_rr       sum of r(x0+i+dx, y0+j+dy)^2            24 bits
+S_cr       sum of c(x0+i, y0+j) r(x0+i+dx, y0+j+dy) 24 bits
+=========  ======================================  ======
+
+No sum overflows its width. An offset is *outside the frame* if any of its reference pixels is, that is
+if x0+dx < 0, x0+15+dx > 255, y0+dy < 0 or y0+15+dy > H-1. Its sums are not defined and not used.
+
+Normalization and score
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each offset the normalizer forms, exactly and without overflow:
+
+* cov = 256 S_cr - S_c S_r (33-bit signed),
+* var_r = 256 S_rr - S_r^2 (32-bit unsigned),
+* var_c = 256 S_cc - S_c^2 (32-bit unsigned, once per block).
+
+The fixed-point base-2 logarithm of an unsigned integer v has 5 fraction bits. For v >= 1, let p be the
+position of the leading one (0 for v = 1) and m the 5 bits below it, padded with zeros on the right when
+p < 5. Then
+
+    lg(v) = 32 p + T[m],   T[m] = round(32 log2(1 + m/32)),
+
+with rounding to the nearest integer (no value of T falls on a half). lg(0) is defined as 0; it is never
+used in a score, because the exclusions below remove every case in which it could be. T, for m = 0..31:
+
+    0 1 3 4 5 7 8 9 10 11 13 14 15 16 17 18 19 20 21 22 22 23 24 25 26 27 27 28 29 30 31 31
+
+The score of an offset is
+
+    s = 2 lg(cov) - lg(var_c) - lg(var_r),
+
+a 13-bit signed value in units of 1/32 of log2(rho^2). An offset is *excluded* if it is outside the
+frame, if cov <= 0 or if var_r = 0.
+
+Peak search
+~~~~~~~~~~~
+
+The offsets of a block are searched in a fixed order: dy from -8 to +8, and within each dy, dx from -L
+to +L. A candidate replaces the best so far if it is not excluded and either there is no best yet, its
+score is greater, or its score is equal and its displacement d = |dx| + |dy| is smaller. So ties go to
+the smaller displacement, and among equal displacements to the offset searched first.
+
+If var_c = 0 (a flat block) or every offset is excluded, the block gets the vector (0, 0) and score
+class 0. Otherwise it gets the best offset as its vector (dx, dy) and the score class
+
+    class = 7 - min(7, t >> 5),   t = max(0, -s),
+
+of its best score, so class 7 means rho^2 >= 0.5 and each lower class one halving of rho^2.
+
+Vector field
+~~~~~~~~~~~~
+
+The vector of each output pixel is interpolated bilinearly between the four nearest block centers, with
+weights in 1/32. For pixel (x, y):
+
+* ux = clamp(2x - 15, 0, 480), bx0 = min(ux >> 5, 14), fx = ux - 32 bx0, so fx is in 0..32;
+* uy = clamp(2y - 15, 0, 32(B-1)), by0 = min(uy >> 5, max(B-2, 0)), fy = uy - 32 by0;
+* by1 = min(by0 + 1, B - 1) and bx1 = bx0 + 1.
+
+For each component (V is dx or dy of the block vectors):
+
+    v = (32-fy)((32-fx) V[by0][bx0] + fx V[by0][bx1]) + fy((32-fx) V[by1][bx0] + fx V[by1][bx1])
+
+is in units of 1/1024 pixel, and the quarter-pixel vector is
+
+    q = clamp((v + 128) >> 8, -32, 31),
+
+that is, rounded half up to a quarter pixel and clamped to -8 .. +7.75 pixels. Outside the outer block
+centers the field is constant along the clamped axis, so the last block row needs no row below it.
+
+Warp sample
+~~~~~~~~~~~
+
+The persisted frame p(x, y) of the ``prev_`` stream is sampled at (x + qx/4, y + qy/4). With
+X = 4x + qx and Y = 4y + qy:
+
+* xi = X >> 2, ax = X & 3, yi = Y >> 2, ay = Y & 3;
+* xa = clamp(xi, 0, 255), xb = clamp(xi + 1, 0, 255), ya = clamp(yi, 0, H-1), yb = clamp(yi + 1, 0, H-1);
+* s = ((4-ax)(4-ay) p(xa, ya) + ax (4-ay) p(xb, ya) + (4-ax) ay p(xa, yb) + ax ay p(xb, yb) + 8) >> 4.
+
+The sample uses rows y-8 to y+8 of the persisted frame at most, clamped to the frame.
+
+Blend
+~~~~~
+
+The blend coefficient comes from the 64-entry table at index 8 class + (c >> 5), where class is the
+score class of the block that contains the pixel, (x >> 4, y >> 4), and c = c(x, y) gives the echo
+level. With a = TABLE[index] and the sample s:
+
+    out = sat8(c + ((a (s - c) + 128) >> 8)),
+
+where a (s - c) is a 17-bit signed product and sat8 clamps to 0..255. With ``BLEND_EN`` = 0, or in a
+start frame, out = c.
+
+Schedule
+--------
+
+Block-row steps
+~~~~~~~~~~~~~~~
+
+Output row y needs the vectors of the block rows whose centers bracket it, so rows 16k+8 to 16k+23 can
+be output only once block row k+1 is tracked. The block runs in block-row steps:
+
+1. Track block row k+1. Meanwhile rows 0 to 7 of band k+2, the reference rows for block row k+2 and the
+   persisted rows up to 16k+31 are loaded, each into a slot whose old row is no longer needed, and rows
+   16k to 16k+7 are output.
+2. Turn: output rows 16k+8 to 16k+15. Each output row frees one current row, which takes the matching
+   row of band k+2.
+3. Track block row k+2 as soon as band k+2 is complete, while rows 16k+16 to 16k+23 are output.
+
+The last block row B-1 has no row below it. Once it is tracked, rows 16B-16 to 16B-1 are output without
+waiting for the next frame (the drain), while the next frame's block row 0 is tracked. A frame of 16 rows
+is tracked and then drained.
+
+This order is a consequence of the slot rules below, not a separate state machine. Each unit waits only
+for the data it needs.
+
+Ring positions
+~~~~~~~~~~~~~~
+
+Each input counts the rows it has written since ``rst_n`` (its *global row*), across frames. Band and
+row counts are never cleared at a frame boundary, so the next frame's band 0 always lands in the other
+current bank. Since every frame is a whole number of bands, only the band count and the row within the
+band matter.
+
+========  =======================  ===============================  ================================
+group     ring                     bank                             word
+========  =======================  ===============================  ================================
+cur       32 rows, cur0 and cur1   (g >> 4) mod 2                   (g mod 16) x 32 + x/8
+ref       48 rows, ref0 to ref2    (g >> 4) mod 3                   (g mod 16) x 32 + x/8
+prev      32 rows, prev0, prev1    g mod 2                          ((g mod 32) >> 1) x 32 + x/8
+========  =======================  ===============================  ================================
+
+Here g is the global row of the group and x a multiple of 8. A word holds pixels x to x+7, pixel x in
+bits 7:0. A sample's rows ya and yb differ by one unless clamped, so they always lie in different prev
+SRAMs, or are one row.
+
+Frame bases
+~~~~~~~~~~~
+
+Each consumer keeps the global row at which its frame starts in each group. For frame n:
+
+* the current base Gc(n) is the global cur row of its first row;
+* the reference base Gr(n+1) = Gr(n) + H(n) if frame n is not a start frame, else Gr(n);
+* the persisted base Gp(n+1) likewise.
+
+A start frame reads neither ring. A frame with ``TRACK_EN`` = 0 reads no reference rows but its
+reference frame is still written, and the base still advances.
+
+Slot rules
+~~~~~~~~~~
+
+A row may be written into a slot only when no later read needs the row it replaces:
+
+* cur: global row g may be written once the output has read all current pixels of global row g-32.
+* ref: global row g may be written once g - 48 is below the first reference row that the tracker still
+  needs, Gr(n) + max(0, 16j-8) while it tracks or waits for block row j of frame n.
+* prev: global row g may be written once g - 32 is below the first persisted row that the output still
+  needs, Gp(n) + max(0, y-8) while it outputs or waits for row y of frame n.
+
+A unit starts work only when its rows are in:
+
+* Tracking block row j of frame n needs current rows 16j to 16j+15 and, unless the frame is a start
+  frame or ``TRACK_EN`` = 0, reference rows up to min(16j+23, H-1). It also needs a free vector-store
+  row (see below).
+* Output row y of frame n needs block row by1 of its field tracked (by1 as in *Vector field*, for any x),
+  and, unless it is a start frame, persisted rows up to min(y+8, H-1).
+
+Vector store
+~~~~~~~~~~~~
+
+The vector store keeps three block rows of (dx, dy, class), 16 entries each, addressed by the global
+block row mod 3. The tracker may start global block row t only when the output no longer needs global
+block row t-3, that is when the output has finished every row whose field or class uses it.
+
+Tracking
+--------
+
+Pass and block order
+~~~~~~~~~~~~~~~~~~~~
+
+Blocks of a block row are tracked from bx = 0 to 15. Each block takes 17 passes, dy = -8 to +8. A pass
+streams the 256 current pixels of the block row by row, left to right, one a cycle, past the ``LANES``
+lanes, lane l having dx = l - L. Passes and blocks follow each other with no idle cycle, so a block
+takes 4,352 correlation cycles and a block row 69,632.
+
+Window
+~~~~~~
+
+The window is a shift register of 16 + LANES - 1 pixel taps with a 48-pixel shadow. During each
+current row the shadow is filled, for the next current row of the pass, from the reference row y0+j+dy:
+4 words starting at word x0/8 - 1 for up to 17 lanes, or 6 words starting at word x0/8 - 2 for 19 and
+21 lanes, word indices taken mod 32. At the start of the row the taps are loaded from the shadow
+starting at pixel (-L) mod 8, and then shift by one pixel a cycle, so lane l sees
+r(x0 - L + l + i, y0 + j + dy) in cycle i of the row. Word indices that wrap and rows outside the frame
+read some other ring row; those offsets are outside the frame and excluded.
+
+=====  ==========  =======  ===========  ============
+LANES  L           words    first word   first pixel
+=====  ==========  =======  ===========  ============
+13     6           4        x0/8 - 1     2
+15     7           4        x0/8 - 1     1
+17     8           4        x0/8 - 1     0
+19     9           6        x0/8 - 2     7
+21     10          6        x0/8 - 2     6
+=====  ==========  =======  ===========  ============
+
+Lanes and normalizer
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane forms c r and r^2 in one stage and accumulates S_cr, S_r and S_rr in the next. At the end of
+a pass the three sums are copied into the lane's normalizer input register, and the lane starts the
+next pass in the following cycle. The input registers shift toward the normalizer at the west end, lane 0
+first, so the normalizer sees the offsets of a pass in order of increasing dx. The block sums S_c and
+S_cc are formed once per block, in its first pass.
+
+The normalizer shares one 16 x 16 multiplier among the lanes and finishes a pass's offsets within the
+next pass. The block's vector is written to the vector store after its last pass.
+
+Blocks of a start frame, or with ``TRACK_EN`` = 0, are written as (0, 0, class 0) without correlating.
+
+SRAM arbitration
+----------------
+
+Each SRAM has one port. Reads always win, and a write waits in its input's buffer. A request is
+registered next to the macro, so the macro's inputs come from flops, and the read data are registered
+under the macro's pin edge in the following cycle.
+
+* cur0, cur1: the tracker reads 2 words per current row (one every 8 cycles on average), the blend reads
+  1 word per 8 output pixels. The tracker and the output always use different banks, because the band
+  being tracked and the band being output are adjacent.
+* ref0 to ref2: the window reads 4 words (6 at 19 and 21 lanes) per 16 cycles, all from one SRAM.
+  The ``ref_`` input writes one word every 2 beats, so at one beat a cycle it needs 8 of the 16 cycles.
+  At 21 lanes that is 6 reads and 8 writes in 16 cycles, which fit.
+* prev0, prev1: the warp reads at most one word a cycle from each. Writes take the free cycles; the rows
+  that the turn needs are loaded before it starts, so the turn is never held up by a write.
+
+So the incoming streams, at one beat a cycle, never stall tracking or the turn.
+
+Warp and blend
+--------------
+
+The warp computes sample positions a few pixels ahead of the blend. It keeps the last two words read
+from each prev SRAM and issues at most one read a cycle to each from a short queue, so a sample that
+spans a word boundary costs no cycle. The output sustains one pixel a cycle for any vector field.
+
+The warp-blend path, from issuing a persisted-band read (the cycle in which its address is at the macro)
+to the output beat that carries the pixel, is at most 12 cycles. A kept word is used only within that
+limit and is read again otherwise. A beat's output slot is reserved before its first pixel enters the
+pipeline, so the output never holds more beats than its skid buffer.
+
+The pipeline stages and the credit loop are listed in *Warp-blend pipeline* below.
+
+Warp-blend pipeline
+~~~~~~~~~~~~~~~~~~~
+
+(Filled in with the RTL: stage by stage, with the cycle of each step counted from the read issue.)
+
+Frame drain and first frame
+---------------------------
+
+After block row B-1 is tracked, rows 16B-16 to 16B-1 are output at once. The next frame's current rows
+enter the freed slots as the drain proceeds, so a gap between frames costs nothing but the gap. A single
+frame is output completely, with ``tlast`` on its last row, without waiting for another frame.
+
+After ``rst_n`` each input accepts and discards beats until one with ``tuser``. The first current frame
+is a start frame. ``ref_`` and ``prev_`` wait until a current frame that is not a start frame has
+begun, and take their first frame from there.
+
+Stream errors
+-------------
+
+Each input places data by its own counters of beat and row, with the height of the frame it belongs to.
+It never realigns on ``tlast`` or ``tuser`` once it has started after reset, so a malformed stream can't
+stall the block or shift later frames against each other. The errors are recorded in ``STATUS``:
+
+==================  ==================================================================
+error               condition
+==================  ==================================================================
+row length          ``tlast`` on a beat other than the 64th of a row, or not on the 64th
+frame start         ``tuser`` on a beat other than the first of a frame, or not on it
+==================  ==================================================================
+
+A stream out of step with the others (a ``ref_`` frame that starts late, say) is therefore taken as if
+it were in step, and shows in ``STATUS`` only if its markers disagree with the counters. Software
+recovers by resetting the block.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the data path at 8.695 ns. ``axil_clk`` runs the AXI4-Lite slave at 17.39 ns; it is divided
+outside from the same source with rising edges aligned to ``clk``, and every path between the two is
+timed as synchronous. No crossing has a synchronizer.
+
+``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Each is sampled by a
+two-flop synchronizer in its own domain, for assertion as well as release, and the synchronized reset
+clears the domain's control registers synchronously. So a reset takes effect at the second rising edge
+after the pin falls and ends at the second after it rises. While a domain is in reset none of its ports
+accepts a transfer.
+
+* ``clk`` domain alone: every stream input and the output stop (``*_tready`` and ``out_tvalid`` low),
+  all counters and queues clear, and the next frame after release is a start frame. The CSR registers
+  keep their values. ``STATUS`` and ``FRAME_COUNT`` read 0 while the domain is in reset.
+* ``axil_clk`` domain alone: the CSR slave drops every transaction in progress, ``CTRL`` and
+  ``FRAME_ROWS`` return to their reset values, and the table keeps its contents. Frames already started
+  keep their settings. A frame that starts while the slave is in reset takes the reset values.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
+25 MHz, the reset synchronizers pass the reset ports straight through, and every clock gate is open.
+
+Throughput
+----------
+
+A block row takes 16 x 4,352 = 69,632 tracking cycles. The turn outputs 2,048 pixels at one a cycle,
+and the block row's share of the frame period must stay under 16 x 4,500 = 72,000 cycles, so the turn
+and every other overhead of a step must end within 2,368 cycles. A frame of H rows then takes at most
+H/16 x 72,000 cycles, 1.728 M cycles at 384 rows, or 66.5 frames/s at 115 MHz.
+
+The testbench prints ``FIGURE block_cycles N``: the output frame period, from one output ``tuser`` beat
+to the next, divided by the number of blocks of the frame, measured with every input valid and
+``out_tready`` high.
