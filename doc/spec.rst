@@ -113,7 +113,8 @@ class 0. Otherwise it gets the best offset as its vector (dx, dy) and the score 
 
     class = 7 - min(7, t >> 5),   t = max(0, -s),
 
-of its best score, so class 7 means rho^2 >= 0.5 and each lower class one halving of rho^2.
+of its best score. Class 7 takes scores above -32 (rho^2 above about one half), and each lower class one
+more halving of rho^2.
 
 Vector field
 ~~~~~~~~~~~~
@@ -331,7 +332,8 @@ After block row B-1 is tracked, rows 16B-16 to 16B-1 are output at once. The nex
 enter the freed slots as the drain proceeds, so a gap between frames costs nothing but the gap. A single
 frame is output completely, with ``tlast`` on its last row, without waiting for another frame.
 
-After ``rst_n`` each input accepts and discards beats until one with ``tuser``. The first current frame
+After ``rst_n`` each input accepts and discards beats until one with ``tuser``. Discarded beats set no
+error. The first current frame
 is a start frame. ``ref_`` and ``prev_`` wait until a current frame that is not a start frame has
 begun, and take their first frame from there.
 

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the budgets. A second review of the plan added the cases R1 to R4.
+Each row gives the failing case, its severity, the fix that the specification now carries, and the test
+or run that shows it. A row whose test or run does not exist yet says which later work adds it.
+
+Bench runs are named by their ``+test`` plusarg. Own scripts are in ``scripts/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Persisted ring with the common address (row mod 16) x 32 + x/8 and even rows in prev0: rows r and
+       r+16 share words, so the ring holds 16 rows. At zero motion, row 24 overwrites row 8 before the
+       turn reads it.
+     - serious
+     - prev bank = row mod 2, word = ((row mod 32) >> 1) x 32 + x/8, with global row counts.
+     - bench ``still_dyclamp`` (still scene, then dy = -8 over +7.75), bit-exact
+   * - 2
+     - Ring positions taken from the frame row: at H = 16, or any odd H/16, the last band and the next
+       frame's band 0 both map to cur0, band 0 never loads and no output beat follows.
+     - serious
+     - band and row counts run on across frames and are cleared only by ``rst_n``
+     - bench ``heights`` (16, 16, 16, 48, 48 back to back); own script ``scripts/frame384.sh``
+   * - 3
+     - The last band waits for the next frame: at H = 384, if the scan converter stops after a frame,
+       rows 368 to 383 are never output and the DMA never closes the frame.
+     - serious
+     - frame drain right after block row B-1 is tracked, field clamped below its center
+     - bench ``single_gap`` (expects ``tlast`` on row H-1 with no further input)
+   * - 4
+     - Window at 19 and 21 lanes: at 21 lanes and x0 = 80 the lanes need pixels 70 to 105, but four words
+       give 32 pixels, so the end lanes read wrong taps.
+     - serious
+     - 4 words up to 17 lanes, 6 words at 19 and 21, a 48-pixel shadow starting at pixel (-L) mod 8
+     - own script ``scripts/lanes_check.sh`` (RTL against the model at LANES = 13 and 21)
+   * - 5
+     - ``axil_rst_n`` alone in mid-frame: an asynchronous clear of the table, FRAME_ROWS and enables
+       reaches ``clk`` flops untimed, and the rest of the frame runs with reset values.
+     - serious
+     - no asynchronous clear of a register that ``clk`` logic reads; settings are copied per frame; the
+       table is not reset; STATUS reads 0 while ``clk`` is in reset
+     - bench ``reset_axil`` and ``reset_clk`` (each reset alone in mid-traffic, access and beat in the
+       first cycle after)
+   * - 6
+     - Warp at a word boundary: with neighbouring blocks alternating (+8,+8) and (-8,-8), 15 of every 16
+       pixels need two words of one prev SRAM, and the turn takes about 3,000 cycles against 2,368.
+     - serious
+     - sample positions computed ahead, two words kept per prev SRAM, one read a cycle per SRAM from a
+       short queue
+     - bench ``worstfield`` (all inputs valid, prints ``block_cycles``; goal on ``bench_max_block_cycles``)
+   * - 7
+     - Score sign and zero variance: log2 of a negative covariance is undefined, a rho = -0.5 offset beats a
+       rho = +0.45 match if magnitudes are compared, and a flat block gives log2(0) everywhere.
+     - serious
+     - offsets with cov <= 0 or var_r = 0 excluded; var_c = 0 or no offset left gives (0, 0) and class 0;
+       lg(0) defined
+     - bench ``negcorr_flat``; model self-check ``scripts/model_selftest.py``
+   * - 8
+     - SRAM input hold at the slow corner is 0.85 ns (A_ADDR) and 1.05 ns (A_DIN) against a flop's
+       0.35 ns clock-to-Q; with a balanced SRAM clock about 500 pins miss hold by 0.65 ns.
+     - serious
+     - SRAM clock pins clocked about 0.8 ns ahead of their input registers; residual hold repaired at both
+       corners and counted
+     - open: placed timing models the early clock now; routed timing at both corners and the clock
+       report come with the clock tree and routing
+   * - 9
+     - An output skid buffer of 3 beats gives one beat every 4.67 cycles once the free-slot return is
+       registered, and the turn takes 2,389 cycles.
+     - minor
+     - skid buffer sized from the credit loop, at least 4 beats
+     - bench ``workload`` and ``worstfield`` (``block_cycles``)
+   * - 10
+     - The lanes span about 1,600 um under cur0 and cur1, not 1,100 um, with the head register at one end.
+     - minor
+     - head register mid-array, one cycle of wire for each half
+     - placed timing of the broadcast and window paths (``runs/``)
+   * - 11
+     - The 4:1 ratio applied to the core gives a die of 3.89:1 with a 17.5 um margin.
+     - minor
+     - the die is 4:1 with the core inside it
+     - own floorplan check ``scripts/check_floorplan``
+   * - R1
+     - FRAME_ROWS is 384 and software writes 128 during frame n. Frame n+1 starts while block row 23 of
+       frame n is tracked and copies 128, so the exclusions, the field clamp and the last-block-row test of
+       frame n change under it and its drain is never recognized. The enables have the same fault.
+     - serious
+     - settings sampled when a frame's first ``cur_`` beat is taken and carried with the frame to the
+       tracker and the output
+     - bench ``csr`` (FRAME_ROWS written mid-frame applies to the next frame only) and ``heights``
+   * - R2
+     - Neighbouring blocks with dx = +8 and -8: x + dx stays put for 16 pixels, which use the same kept
+       words with no new read. If only a read checks for output space, a fall of ``out_tready`` overflows the
+       skid buffer, and the sixteenth pixel leaves about 21 cycles after its read, against 12.
+     - serious
+     - an output slot is reserved for every beat before its first pixel enters the pipeline; a kept word
+       is read again when using it would break the 12-cycle limit
+     - assertions in the output path (latency and skid occupancy), active in every bench run, with
+       ``stalls`` and ``worstfield`` exercising them
+   * - R3
+     - Nothing says which ``ref_`` and ``prev_`` frames the first frame after ``rst_n`` takes. A reset
+       early in the last block row, with ``ref_`` already into the next reference, pairs frames wrongly
+       for ever, and at power-up the DMA can't tell whether to send anything.
+     - serious
+     - the first frame after ``rst_n`` (and after a height change) is a start frame that takes no ``ref_``
+       or ``prev_`` frame and is output unchanged; the DMA restarts both streams at a frame start and
+       sends them from the second frame on
+     - bench ``reset_clk``, ``heights``
+   * - R4
+     - ``axil_rst_n`` asserted just before an ``axil_clk`` edge during a table write: with only the release
+       synchronized, address and enable flops clear at once and may overwrite entry 0; FRAME_ROWS bits
+       clear at different edges, and a frame starting then copies a height that is neither value.
+     - serious
+     - both resets are synchronized for assertion and release, and clear the CSR slave and the ``clk``
+       status synchronously; no flop has an asynchronous clear
+     - bench ``reset_axil`` (table kept, registers at reset values); the structure is held by the
+       crossings check of the sign-off on the netlist, which comes with the first full pass

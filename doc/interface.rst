@@ -1,0 +1,180 @@
+Interface
+=========
+
+The block has four AXI4-Stream ports on ``clk``, one AXI4-Lite slave on ``axil_clk``, and the clock,
+reset and scan pins. Every stream and CSR port is registered next to its pin, and every ready and valid
+output comes from a flop. The formats and the processing are in the specification; this note gives what
+can be seen at the pins and in the registers.
+
+Ports
+-----
+
+================  ====  =====  ==========  =====================================================
+port              dir   width  clock       function
+================  ====  =====  ==========  =====================================================
+``clk``           in    1                  main clock, 8.695 ns
+``rst_n``         in    1      async       reset of the ``clk`` domain, active low
+``axil_clk``      in    1                  AXI4-Lite clock, 17.39 ns, rising edges on ``clk``'s
+``axil_rst_n``    in    1      async       reset of the ``axil_clk`` domain, active low
+``test_mode``     in    1      static      1 in scan test, 0 in operation
+``scan_en``       in    1      ``clk``     scan shift enable, 0 in operation
+``scan_in``       in    8      ``clk``     scan chain inputs (chain 7 on ``axil_clk``)
+``scan_out``      out   8      ``clk``     scan chain outputs (chain 7 on ``axil_clk``)
+``cur_tdata``     in    32     ``clk``     current frame, four pixels, leftmost in bits 7:0
+``cur_tvalid``    in    1      ``clk``
+``cur_tready``    out   1      ``clk``
+``cur_tlast``     in    1      ``clk``     last beat of a row
+``cur_tuser``     in    1      ``clk``     first beat of a frame
+``ref_t*``        both         ``clk``     previous detected frame, same five signals
+``prev_t*``       both         ``clk``     previous persisted frame, same five signals
+``out_tdata``     out   32     ``clk``     persisted frame
+``out_tvalid``    out   1      ``clk``
+``out_tready``    in    1      ``clk``
+``out_tlast``     out   1      ``clk``     last beat of a row
+``out_tuser``     out   1      ``clk``     first beat of a frame
+``csr_awaddr``    in    8      ``axil_clk`` byte address; bits 1:0 are ignored
+``csr_awvalid``   in    1      ``axil_clk``
+``csr_awready``   out   1      ``axil_clk``
+``csr_wdata``     in    32     ``axil_clk``
+``csr_wstrb``     in    4      ``axil_clk`` byte enables, honoured by the table only
+``csr_wvalid``    in    1      ``axil_clk``
+``csr_wready``    out   1      ``axil_clk``
+``csr_bresp``     out   2      ``axil_clk`` always OKAY
+``csr_bvalid``    out   1      ``axil_clk``
+``csr_bready``    in    1      ``axil_clk``
+``csr_araddr``    in    8      ``axil_clk`` byte address; bits 1:0 are ignored
+``csr_arvalid``   in    1      ``axil_clk``
+``csr_arready``   out   1      ``axil_clk``
+``csr_rdata``     out   32     ``axil_clk``
+``csr_rresp``     out   2      ``axil_clk`` always OKAY
+``csr_rvalid``    out   1      ``axil_clk``
+``csr_rready``    in    1      ``axil_clk``
+================  ====  =====  ==========  =====================================================
+
+The AXI4-Lite protection signals are not used and not present. Port budgets and loads are the
+specification's: 3.1 ns on ``cur_``, 3.5 ns on ``ref_``, ``prev_`` and ``out_``, 8.7 ns on ``csr_``,
+with minimum delays of 0 ns.
+
+Streams
+-------
+
+A transfer takes place in a cycle in which ``tvalid`` and ``tready`` are both high. A master must hold
+its beat until it is taken. The block never lowers ``out_tvalid`` before the beat is taken and keeps
+``out_tdata``, ``out_tlast`` and ``out_tuser`` stable meanwhile.
+
+The inputs take beats as ring slots become free, so ``cur_tready`` is low for long stretches while a
+block row is tracked, and ``ref_tready`` and ``prev_tready`` likewise. At one beat a cycle an input never
+slows tracking or the output. The output sends one beat every four cycles while it has rows to send, and
+holds its beats while ``out_tready`` is low.
+
+Each frame of ``out_`` has H rows of 64 beats, with ``out_tuser`` on its first beat and ``out_tlast`` on
+the last beat of each row, whatever the inputs' markers were.
+
+Frame pairing
+~~~~~~~~~~~~~
+
+The first frame after ``rst_n`` and every frame whose height differs from the one before is a start
+frame. It takes no ``ref_`` or ``prev_`` frame, and its output is the current frame unchanged. Each
+other frame takes the next ``ref_`` frame and the next ``prev_`` frame, which must be the previous
+current frame and the previous output frame, of the same height. After a reset of the block, the DMA
+must therefore restart both read streams at a frame start, and send them from the second frame on.
+
+``ref_`` and ``prev_`` hold ``tready`` low until the ``cur_`` frame that they pair with has begun.
+
+Registers
+---------
+
+All registers are 32 bits wide, at byte addresses on ``axil_clk``. Unused bits read 0. Addresses
+that are not listed read 0 and ignore writes. Every response is OKAY.
+
+=======  =============  ======  ===========================================================
+addr     name           access  contents
+=======  =============  ======  ===========================================================
+0x00     CTRL           RW      bit 0 TRACK_EN (reset 1), bit 1 BLEND_EN (reset 1)
+0x04     FRAME_ROWS     RW      bits 8:0 frame height H (reset 384)
+0x08     STATUS         R/W1C   sticky stream errors, see below
+0x0C     FRAME_COUNT    RO      bits 15:0 output frames completed since ``rst_n``, wrapping
+0x10     CONFIG         RO      bits 4:0 LANES
+0x40     TABLE0         RW      blend coefficients 0 to 3, entry 0 in bits 7:0
+...      ...            RW      one word for each four entries
+0x7C     TABLE15        RW      blend coefficients 60 to 63
+=======  =============  ======  ===========================================================
+
+A write to FRAME_ROWS stores its bits 8:4 as a number of bands, with bits 3:0 dropped. A value of 0
+bands is stored as 16 rows, and any value above 384 as 384. The register reads back the stored height.
+
+The table has 64 entries of 8 bits. Entry 8 class + (c >> 5) is the blend coefficient a for a pixel of
+score class ``class`` and current value c, in units of 1/256. The table is not reset, so software must
+write every entry before the first frame that uses it. The byte enables select the entries of a word.
+
+STATUS bits, each set by the error and cleared by writing 1 to it:
+
+===  ========================================
+bit  error
+===  ========================================
+0    ``cur_`` row length
+1    ``cur_`` frame start
+2    ``ref_`` row length
+3    ``ref_`` frame start
+4    ``prev_`` row length
+5    ``prev_`` frame start
+===  ========================================
+
+A row length error is a ``tlast`` that is missing from the 64th beat of a row or present on another
+beat. A frame start error is a ``tuser`` that is missing from the first beat of a frame or present on
+another beat. STATUS and FRAME_COUNT read 0 while the ``clk`` domain is in reset.
+
+Concurrent requests
+-------------------
+
+=========================================================  ==============================================
+requests                                                   outcome
+=========================================================  ==============================================
+a write and a read of one register in the same cycle       the write takes effect at the edge that
+                                                           completes both its address and data; a read
+                                                           returns the register as it was at the edge of
+                                                           its address handshake, so the old value
+write address before write data, or data before address    the slave holds the first until the other
+                                                           arrives, then writes; order is free
+a table write while frames are blended                     pixels blended from the cycle after the write
+                                                           use the new entry; a pixel blended in the
+                                                           cycle of the write may use either
+FRAME_ROWS or CTRL written during a frame                  no effect on frames already begun; the next
+                                                           frame whose first ``cur_`` beat is taken after
+                                                           the write uses the new value
+a STATUS clear and a new error of that bit in one cycle    the bit stays set
+a stream write and a read on one SRAM                      the read goes first and the write waits in the
+                                                           input; nothing is visible at the pins
+=========================================================  ==============================================
+
+The slave accepts one write and one read at a time and answers each in order.
+
+Resets
+------
+
+Each reset is sampled by a two-flop synchronizer in its own domain, for assertion and for release, and
+clears the domain's control registers synchronously. A domain is in reset from the second rising edge
+of its clock after its reset pin falls until the second rising edge after it rises. Both clocks must run
+during a reset.
+
+While the ``clk`` domain is in reset, ``cur_tready``, ``ref_tready``, ``prev_tready`` and
+``out_tvalid`` are low, all frames in progress are dropped, and STATUS and FRAME_COUNT read 0. The CSR
+registers keep their values, and the CSR slave goes on answering. After release the inputs discard
+beats until one with ``tuser``, and the first frame is a start frame.
+
+While the ``axil_clk`` domain is in reset, ``csr_awready``, ``csr_wready``, ``csr_arready``,
+``csr_bvalid`` and ``csr_rvalid`` are low, a transaction in progress is dropped without a response, and
+CTRL and FRAME_ROWS return to their reset values. The table keeps its contents. The streams go on, and
+frames already begun keep their settings. A frame that begins while the slave is in reset takes the
+reset values of CTRL and FRAME_ROWS.
+
+No port accepts a transfer while the logic behind it is in reset, and an access or a beat in the first
+cycle after a reset ends is taken normally.
+
+Test
+----
+
+In scan test, ``test_mode`` and ``scan_en`` are 1 for shifting, both clocks run at 25 MHz, the reset
+synchronizers pass ``rst_n`` and ``axil_rst_n`` straight through, and every clock gate is open. There are
+eight chains. Chain 7 holds the ``axil_clk`` flops and chains 0 to 6 the ``clk`` flops, within one flop
+of each other in length.
