@@ -60,4 +60,286 @@ module spf #(
   input  logic        csr_rready
 );
 
+  import spf_pkg::*;
+
+  // RESETS
+  logic reset;
+  logic axil_reset;
+
+  spf_rst_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset     (reset)
+  );
+
+  spf_rst_sync u_axil_rst_sync (
+    .clk       (axil_clk),
+    .rst_n     (axil_rst_n),
+    .test_mode (test_mode),
+    .reset     (axil_reset)
+  );
+
+  // Scan chains are inserted by the flow, which reconnects these ports.
+  assign scan_out = 8'd0;
+
+  // REGISTERS
+  logic         track_en;
+  logic         blend_en;
+  logic [8:0]   frame_rows;
+  logic [511:0] table_flat;
+  logic [5:0]   status;
+  logic [5:0]   status_clear;
+  logic [5:0]   stream_error;
+  logic [15:0]  frame_count;
+  logic         frame_done;
+
+  spf_csr #(
+    .LANES (LANES)
+  ) u_csr (
+    .clk          (axil_clk),
+    .reset        (axil_reset),
+    .awaddr       (csr_awaddr),
+    .awvalid      (csr_awvalid),
+    .awready      (csr_awready),
+    .wdata        (csr_wdata),
+    .wstrb        (csr_wstrb),
+    .wvalid       (csr_wvalid),
+    .wready       (csr_wready),
+    .bresp        (csr_bresp),
+    .bvalid       (csr_bvalid),
+    .bready       (csr_bready),
+    .araddr       (csr_araddr),
+    .arvalid      (csr_arvalid),
+    .arready      (csr_arready),
+    .rdata        (csr_rdata),
+    .rresp        (csr_rresp),
+    .rvalid       (csr_rvalid),
+    .rready       (csr_rready),
+    .status       (status),
+    .frame_count  (frame_count),
+    .status_clear (status_clear),
+    .track_en     (track_en),
+    .blend_en     (blend_en),
+    .frame_rows   (frame_rows),
+    .table_flat   (table_flat)
+  );
+
+  spf_status u_status (
+    .clk         (clk),
+    .reset       (reset),
+    .error       (stream_error),
+    .clear       (status_clear),
+    .frame_done  (frame_done),
+    .status      (status),
+    .frame_count (frame_count)
+  );
+
+  // FRAME QUEUE
+  frame_t settings;
+  logic   cur_frame_push;
+  frame_t cur_frame;
+  logic   frame_full;
+  logic   trk_frame_valid;
+  frame_t trk_frame;
+  logic   trk_frame_next;
+  logic   outp_frame_valid;
+  frame_t outp_frame;
+  logic   outp_frame_next;
+  logic   ref_frame_valid;
+  frame_t ref_frame;
+  logic   ref_frame_next;
+  logic   prev_frame_valid;
+  frame_t prev_frame;
+  logic   prev_frame_next;
+
+  assign settings.start    = 1'b0;
+  assign settings.track_en = track_en;
+  assign settings.blend_en = blend_en;
+  assign settings.rows     = frame_rows;
+
+  spf_frame_queue u_frames (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (cur_frame_push),
+    .push_frame       (cur_frame),
+    .full             (frame_full),
+    .trk_frame_valid  (trk_frame_valid),
+    .trk_frame        (trk_frame),
+    .trk_frame_next   (trk_frame_next),
+    .outp_frame_valid (outp_frame_valid),
+    .outp_frame       (outp_frame),
+    .outp_frame_next  (outp_frame_next),
+    .ref_frame_valid  (ref_frame_valid),
+    .ref_frame        (ref_frame),
+    .ref_frame_next   (ref_frame_next),
+    .prev_frame_valid (prev_frame_valid),
+    .prev_frame       (prev_frame),
+    .prev_frame_next  (prev_frame_next)
+  );
+
+  // BAND BUFFERS
+  logic [11:0] cur_rows_in;
+  logic [11:0] ref_rows_in;
+  logic [11:0] prev_rows_in;
+  logic [11:0] cur_rows_freed;
+  logic [11:0] ref_needed;
+  logic [11:0] prev_needed;
+  logic        trk_cur_rd_valid;
+  logic        trk_cur_rd_bank;
+  logic [8:0]  trk_cur_rd_addr;
+  logic        trk_ref_rd_valid;
+  logic [1:0]  trk_ref_rd_bank;
+  logic [8:0]  trk_ref_rd_addr;
+  logic        outp_cur_rd_valid;
+  logic        outp_cur_rd_bank;
+  logic [8:0]  outp_cur_rd_addr;
+  logic [1:0]  outp_prev_rd_valid;
+  logic [8:0]  outp_prev_rd_addr0;
+  logic [8:0]  outp_prev_rd_addr1;
+  logic [63:0] cur0_rdata;
+  logic [63:0] cur1_rdata;
+  logic [63:0] ref0_rdata;
+  logic [63:0] ref1_rdata;
+  logic [63:0] ref2_rdata;
+  logic [63:0] prev0_rdata;
+  logic [63:0] prev1_rdata;
+
+  spf_bufs u_bufs (
+    .clk                (clk),
+    .reset              (reset),
+    .cur_tdata          (cur_tdata),
+    .cur_tvalid         (cur_tvalid),
+    .cur_tready         (cur_tready),
+    .cur_tlast          (cur_tlast),
+    .cur_tuser          (cur_tuser),
+    .ref_tdata          (ref_tdata),
+    .ref_tvalid         (ref_tvalid),
+    .ref_tready         (ref_tready),
+    .ref_tlast          (ref_tlast),
+    .ref_tuser          (ref_tuser),
+    .prev_tdata         (prev_tdata),
+    .prev_tvalid        (prev_tvalid),
+    .prev_tready        (prev_tready),
+    .prev_tlast         (prev_tlast),
+    .prev_tuser         (prev_tuser),
+    .settings           (settings),
+    .cur_frame_push     (cur_frame_push),
+    .cur_frame          (cur_frame),
+    .frame_full         (frame_full),
+    .ref_frame_valid    (ref_frame_valid),
+    .ref_frame          (ref_frame),
+    .ref_frame_next     (ref_frame_next),
+    .prev_frame_valid   (prev_frame_valid),
+    .prev_frame         (prev_frame),
+    .prev_frame_next    (prev_frame_next),
+    .cur_rows_freed     (cur_rows_freed),
+    .ref_needed         (ref_needed),
+    .prev_needed        (prev_needed),
+    .cur_rows_in        (cur_rows_in),
+    .ref_rows_in        (ref_rows_in),
+    .prev_rows_in       (prev_rows_in),
+    .trk_cur_rd_valid   (trk_cur_rd_valid),
+    .trk_cur_rd_bank    (trk_cur_rd_bank),
+    .trk_cur_rd_addr    (trk_cur_rd_addr),
+    .trk_ref_rd_valid   (trk_ref_rd_valid),
+    .trk_ref_rd_bank    (trk_ref_rd_bank),
+    .trk_ref_rd_addr    (trk_ref_rd_addr),
+    .outp_cur_rd_valid  (outp_cur_rd_valid),
+    .outp_cur_rd_bank   (outp_cur_rd_bank),
+    .outp_cur_rd_addr   (outp_cur_rd_addr),
+    .outp_prev_rd_valid (outp_prev_rd_valid),
+    .outp_prev_rd_addr0 (outp_prev_rd_addr0),
+    .outp_prev_rd_addr1 (outp_prev_rd_addr1),
+    .cur0_rdata         (cur0_rdata),
+    .cur1_rdata         (cur1_rdata),
+    .ref0_rdata         (ref0_rdata),
+    .ref1_rdata         (ref1_rdata),
+    .ref2_rdata         (ref2_rdata),
+    .prev0_rdata        (prev0_rdata),
+    .prev1_rdata        (prev1_rdata),
+    .stream_error       (stream_error)
+  );
+
+  // TRACKER
+  logic        vs_wr_valid;
+  logic [1:0]  vs_wr_slot;
+  logic [3:0]  vs_wr_col;
+  logic [4:0]  vs_wr_dx;
+  logic [4:0]  vs_wr_dy;
+  logic [2:0]  vs_wr_class;
+  logic [11:0] vs_rows_done;
+  logic [11:0] vs_rows_freed;
+
+  spf_correlator #(
+    .LANES (LANES)
+  ) u_corr (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .frame_valid   (trk_frame_valid),
+    .frame         (trk_frame),
+    .frame_next    (trk_frame_next),
+    .cur_rows_in   (cur_rows_in),
+    .ref_rows_in   (ref_rows_in),
+    .ref_needed    (ref_needed),
+    .cur_rd_valid  (trk_cur_rd_valid),
+    .cur_rd_bank   (trk_cur_rd_bank),
+    .cur_rd_addr   (trk_cur_rd_addr),
+    .ref_rd_valid  (trk_ref_rd_valid),
+    .ref_rd_bank   (trk_ref_rd_bank),
+    .ref_rd_addr   (trk_ref_rd_addr),
+    .cur0_rdata    (cur0_rdata),
+    .cur1_rdata    (cur1_rdata),
+    .ref0_rdata    (ref0_rdata),
+    .ref1_rdata    (ref1_rdata),
+    .ref2_rdata    (ref2_rdata),
+    .vs_wr_valid   (vs_wr_valid),
+    .vs_wr_slot    (vs_wr_slot),
+    .vs_wr_col     (vs_wr_col),
+    .vs_wr_dx      (vs_wr_dx),
+    .vs_wr_dy      (vs_wr_dy),
+    .vs_wr_class   (vs_wr_class),
+    .vs_rows_done  (vs_rows_done),
+    .vs_rows_freed (vs_rows_freed)
+  );
+
+  // OUTPUT
+  spf_output_path u_outp (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .frame_valid    (outp_frame_valid),
+    .frame          (outp_frame),
+    .frame_next     (outp_frame_next),
+    .prev_rows_in   (prev_rows_in),
+    .prev_needed    (prev_needed),
+    .cur_rows_freed (cur_rows_freed),
+    .frame_done     (frame_done),
+    .vs_wr_valid    (vs_wr_valid),
+    .vs_wr_slot     (vs_wr_slot),
+    .vs_wr_col      (vs_wr_col),
+    .vs_wr_dx       (vs_wr_dx),
+    .vs_wr_dy       (vs_wr_dy),
+    .vs_wr_class    (vs_wr_class),
+    .vs_rows_done   (vs_rows_done),
+    .vs_rows_freed  (vs_rows_freed),
+    .cur_rd_valid   (outp_cur_rd_valid),
+    .cur_rd_bank    (outp_cur_rd_bank),
+    .cur_rd_addr    (outp_cur_rd_addr),
+    .prev_rd_valid  (outp_prev_rd_valid),
+    .prev_rd_addr0  (outp_prev_rd_addr0),
+    .prev_rd_addr1  (outp_prev_rd_addr1),
+    .cur0_rdata     (cur0_rdata),
+    .cur1_rdata     (cur1_rdata),
+    .prev0_rdata    (prev0_rdata),
+    .prev1_rdata    (prev1_rdata),
+    .table_flat     (table_flat),
+    .out_tdata      (out_tdata),
+    .out_tvalid     (out_tvalid),
+    .out_tready     (out_tready),
+    .out_tlast      (out_tlast),
+    .out_tuser      (out_tuser)
+  );
+
 endmodule

@@ -1,0 +1,51 @@
+include = "signoff/spf.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/spf/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/spf/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/spf/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset pin is sampled by a two-flop synchronizer in its own domain, for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "in scan test the synchronizers pass the reset pins straight through, and the tester holds them"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "the slave answers every access with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is not decoded"
