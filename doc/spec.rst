@@ -223,7 +223,8 @@ A row may be written into a slot only when no later read needs the row it replac
 
 * cur: global row g may be written once the output has read all current pixels of global row g-32.
 * ref: global row g may be written once g - 48 is below the first reference row that the tracker still
-  needs, Gr(n) + max(0, 16j-8) while it tracks or waits for block row j of frame n.
+  needs, Gr(n) + max(0, 16j-8) while it tracks or waits for block row j of frame n, or Gr(n) in a start
+  frame, which leaves the base where it is.
 * prev: global row g may be written once g - 32 is below the first persisted row that the output still
   needs, Gp(n) + max(0, y-8) while it outputs or waits for row y of frame n.
 
@@ -256,7 +257,8 @@ takes 4,352 correlation cycles and a block row 69,632.
 Window
 ~~~~~~
 
-The window is a shift register of 16 + LANES - 1 pixel taps with a 48-pixel shadow. During each
+The window is a shift register of 16 + LANES - 1 pixel taps with a shadow of 32 pixels (48 at 19 and
+21 lanes). During each
 current row the shadow is filled, for the next current row of the pass, from the reference row y0+j+dy:
 4 words starting at word x0/8 - 1 for up to 17 lanes, or 6 words starting at word x0/8 - 2 for 19 and
 21 lanes, word indices taken mod 32. At the start of the row the taps are loaded from the shadow
@@ -281,7 +283,7 @@ Each lane forms c r and r^2 in one stage and accumulates S_cr, S_r and S_rr in t
 a pass the three sums are copied into the lane's normalizer input register, and the lane starts the
 next pass in the following cycle. The input registers shift toward the normalizer at the west end, lane 0
 first, so the normalizer sees the offsets of a pass in order of increasing dx. The block sums S_c and
-S_cc are formed once per block, in its first pass.
+S_cc are formed alongside, from the same broadcast pixels.
 
 The normalizer shares one 16 x 16 multiplier among the lanes and finishes a pass's offsets within the
 next pass. The block's vector is written to the vector store after its last pass.
@@ -323,7 +325,50 @@ The pipeline stages and the credit loop are listed in *Warp-blend pipeline* belo
 Warp-blend pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-(Filled in with the RTL: stage by stage, with the cycle of each step counted from the read issue.)
+The field pipeline computes, one pixel a cycle, the quarter-pixel vector, the sample point and the
+four operands of the sample: p(xa, ya), p(xb, ya), p(xa, yb) and p(xb, yb). Rows ya and yb lie in
+different prev SRAMs unless they are one row, so each SRAM supplies at most two operands of a pixel.
+The pixel then enters the read queue, which holds eight pixels in order. Every queue slot keeps its
+four operand bytes, so a word that several pixels share is read once for all of them.
+
+Each cycle, each prev SRAM reads the word of the first operand in queue order that is needed and not
+yet requested. Only the first seven slots read, and only for a beat that holds an output credit. An
+operand whose word was requested in the previous cycle joins that read. The word is in rdata three
+cycles after the request, and every operand waiting for it takes its byte in that cycle.
+
+A beat launches when each operand of its pixel k arrives by cycle t + k - 1 and was requested no
+earlier than cycle t - 6, where t is the launch cycle of pixel 0. Its four pixels then launch in four
+consecutive cycles and nothing after the launch ever stalls:
+
+=================  ==========================================================================
+cycle              step
+=================  ==========================================================================
+R                  read request from the queue (t - 6 <= R <= t + k - 4)
+I = R + 1          read issue, address at the macro
+I + 2              word in rdata, operand byte taken into the queue slot
+t + k              pixel k launches: horizontal interpolation, current pixel, coefficient
+t + k + 1          vertical interpolation, product a c
+t + k + 2          product a s
+t + k + 3          blend, pixel 3 writes the beat to the output register or skid buffer
+t + 7              beat on ``out_tdata`` when the output register is free
+=================  ==========================================================================
+
+The latency of an operand is therefore t + 7 - I <= 12 cycles. A requested operand whose beat can no
+longer launch within this limit is dropped and read again. If that happens in the first unlaunched
+beat, all reads of that beat start again, in pixel order.
+
+The current word of eight pixels is read when the first of them enters the field pipeline and waits in
+a three-word buffer until the eighth launches.
+
+The output holds four beats: the output register and a three-beat skid buffer. A beat takes a credit
+before its first read and gives it back in the cycle after it leaves the output register. The loop is
+at most 15 cycles: 6 of reads before the launch, 7 from the launch to the output register and one to
+return the credit. At one beat every four cycles it needs four credits, so the output never holds more
+beats than it can store, and ``out_tready`` low only stops new beats from starting.
+
+With every input valid and ``out_tready`` high, a row of the worst field (neighbouring blocks at
+(+8, +8) and (-8, -8)) is output in 265 cycles in the RTL, including the row start, within the 296
+cycles of the turn budget.
 
 Frame drain and first frame
 ---------------------------
