@@ -158,7 +158,8 @@ level. With a = TABLE[index] and the sample s:
 
     out = sat8(c + ((a (s - c) + 128) >> 8)),
 
-where a (s - c) is a 17-bit signed product and sat8 clamps to 0..255. With ``BLEND_EN`` = 0, or in a
+where a (s - c) is a 17-bit signed product and sat8 clamps to 0..255. With a at most 255 the result
+always lies between c and s, so the clamp never acts and needs no logic. With ``BLEND_EN`` = 0, or in a
 start frame, out = c.
 
 Schedule
@@ -311,9 +312,10 @@ So the incoming streams, at one beat a cycle, never stall tracking or the turn.
 Warp and blend
 --------------
 
-The warp computes sample positions a few pixels ahead of the blend. It keeps the last two words read
-from each prev SRAM and issues at most one read a cycle to each from a short queue, so a sample that
-spans a word boundary costs no cycle. The output sustains one pixel a cycle for any vector field.
+The warp computes sample positions a few pixels ahead of the blend, and issues at most one read a cycle
+to each prev SRAM from a short queue. Every queue slot keeps the operand bytes of its own pixel, so a
+word that several pixels share is read once, and a sample that spans a word boundary costs no cycle.
+The output sustains one pixel a cycle for any vector field.
 
 The warp-blend path, from issuing a persisted-band read (the cycle in which its address is at the macro)
 to the output beat that carries the pixel, is at most 12 cycles. A kept word is used only within that

@@ -1,0 +1,253 @@
+// Frame, row and pixel sequencer of the output side.
+module spf_outp_seq import spf_pkg::*; (
+  input  logic        clk,
+  input  logic        reset,
+
+  // FRAME QUEUE
+  input  logic        frame_valid,
+  input  frame_t      frame,
+  output logic        frame_next,
+
+  // RING PROGRESS
+  input  logic [11:0] vs_rows_done,
+  input  logic [11:0] prev_rows_in,
+  output logic [11:0] vs_rows_freed,
+  output logic [11:0] prev_needed,
+  output logic [11:0] cur_rows_freed,
+
+  // CURRENT WORD READS
+  output logic        cur_rd_valid,
+  output logic        cur_rd_bank,
+  output logic [8:0]  cur_rd_addr,
+
+  // PIXELS INTO THE FIELD PIPELINE
+  input  logic        advance,
+  input  logic        warp_busy,
+  output logic        pixel_valid,
+  output logic        pixel_dummy,
+  output logic        pixel_load,
+  output logic [3:0]  pixel_column,
+  output logic [7:0]  pixel_x,
+  output logic [8:0]  pixel_y,
+  output logic [5:0]  pixel_fy,
+  output logic [1:0]  pixel_upper_slot,
+  output logic [1:0]  pixel_lower_slot,
+  output logic [1:0]  pixel_class_slot,
+  output logic        pixel_first_row,
+  output logic        pixel_last_row,
+
+  // SETTINGS OF THE FRAME IN PROGRESS
+  output logic        bypass,
+  output logic [8:0]  last_row,
+  output logic [4:0]  prev_base_low
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ROW,
+    WAIT,
+    RUN,
+    DRAIN
+  } state_t;
+
+  state_t      state_q;
+  logic        start_q;
+  logic        blend_q;
+  logic [8:0]  rows_q;
+  logic [11:0] block_base_q;      // global block row of block row 0
+  logic [1:0]  block_base_mod3_q;
+  logic [11:0] prev_base_q;       // global prev row of row 0
+  logic [8:0]  y_q;
+  logic [7:0]  x_q;
+  logic        dummy_pending_q;
+  logic [5:0]  fy_q;
+  logic [1:0]  upper_slot_q;
+  logic [1:0]  lower_slot_q;
+  logic [1:0]  class_slot_q;
+  logic [11:0] vectors_needed_q;  // vs_rows_done must reach this
+  logic [11:0] prev_rows_needed_q;
+
+  // RESIDUES
+  function automatic logic [1:0] mod3(input logic [4:0] value);
+    return 2'(value % 5'd3);
+  endfunction
+
+  function automatic logic [1:0] add_mod3(input logic [1:0] first, input logic [1:0] second);
+    logic [2:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // ROW GEOMETRY
+  logic [4:0]  blocks;
+  logic [4:0]  last_block;
+  logic [4:0]  upper_limit;
+  logic signed [10:0] uy_raw;
+  logic [9:0]  uy_max;
+  logic [9:0]  uy;
+  logic [4:0]  by0;
+  logic [4:0]  by1;
+  logic [5:0]  fy;
+  logic [8:0]  last_input_row;
+  logic [8:0]  released_rows;
+  logic [1:0]  upper_mod3;
+  logic [1:0]  class_mod3;
+
+  assign blocks = rows_q[8:4];
+  assign last_block = blocks - 5'd1;
+  assign upper_limit = (blocks > 5'd1) ? blocks - 5'd2 : 5'd0;
+  assign uy_raw = $signed({1'b0, y_q, 1'b0}) - 11'sd15;
+  assign uy_max = {last_block, 5'd0};
+  assign uy = (uy_raw < 0) ? 10'd0 : ((uy_raw[9:0] > uy_max) ? uy_max : uy_raw[9:0]);
+  assign by0 = (uy[9:5] > upper_limit) ? upper_limit : uy[9:5];
+  assign by1 = (by0 < last_block) ? by0 + 5'd1 : by0;
+  assign fy = 6'(uy - {by0, 5'd0});
+  assign last_input_row = (y_q + 9'd8 > rows_q - 9'd1) ? rows_q - 9'd1 : y_q + 9'd8;
+  assign released_rows = (y_q > 9'd9) ? y_q - 9'd9 : 9'd0;
+  assign upper_mod3 = add_mod3(block_base_mod3_q, mod3(by0));
+  assign class_mod3 = add_mod3(block_base_mod3_q, mod3(y_q[8:4]));
+
+  // WAIT CONDITIONS
+  logic vectors_ready;
+  logic prev_ready;
+  assign vectors_ready = ($signed(vs_rows_done - vectors_needed_q) >= 0);
+  assign prev_ready = start_q || ($signed(prev_rows_in - prev_rows_needed_q) >= 0);
+
+  // FRAME ADVANCE
+  logic [1:0]  next_base_mod3;
+
+  assign next_base_mod3 = add_mod3(block_base_mod3_q, mod3(blocks));
+
+  // PIXEL ISSUE
+  logic emit;
+  logic row_done;
+  logic load;
+  logic [3:0] load_column;
+
+  assign emit = (state_q == RUN) && advance;
+  assign row_done = emit && !dummy_pending_q && (x_q == 8'd255);
+  assign load = dummy_pending_q || (x_q == 8'd0) || ((x_q[3:0] == 4'd8) && (x_q[7:4] != 4'd0) && (x_q[7:4] != 4'd15));
+  assign load_column = dummy_pending_q ? 4'd0 : x_q[7:4] + 4'd1;
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q <= IDLE;
+      block_base_q <= '0;
+      block_base_mod3_q <= '0;
+      prev_base_q <= '0;
+      cur_rows_freed <= '0;
+      vs_rows_freed <= '0;
+      prev_needed <= '0;
+      frame_next <= 1'b0;
+      dummy_pending_q <= 1'b0;
+    end else begin
+      frame_next <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (frame_valid) begin
+            frame_next <= 1'b1;
+            state_q <= ROW;
+          end
+        end
+        ROW: begin
+          state_q <= WAIT;
+          vs_rows_freed <= block_base_q + 12'(by0);
+          prev_needed <= start_q ? prev_base_q : prev_base_q + 12'(released_rows);
+        end
+        WAIT: begin
+          if (vectors_ready && prev_ready) begin
+            state_q <= RUN;
+            dummy_pending_q <= 1'b1;
+          end
+        end
+        RUN: begin
+          if (emit) begin
+            dummy_pending_q <= 1'b0;
+          end
+          if (row_done) begin
+            cur_rows_freed <= cur_rows_freed + 12'd1;
+            if (y_q == rows_q - 9'd1) begin
+              state_q <= DRAIN;
+            end else begin
+              state_q <= ROW;
+            end
+          end
+        end
+        default: begin
+          if (!warp_busy) begin
+            state_q <= IDLE;
+            block_base_q <= block_base_q + 12'(blocks);
+            block_base_mod3_q <= next_base_mod3;
+            prev_base_q <= start_q ? prev_base_q : prev_base_q + 12'(rows_q);
+            vs_rows_freed <= block_base_q + 12'(blocks);
+            prev_needed <= start_q ? prev_base_q : prev_base_q + 12'(rows_q);
+          end
+        end
+      endcase
+    end
+  end
+
+  // FRAME SETTINGS AND ROW CONSTANTS
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE) begin
+      start_q <= frame.start;
+      blend_q <= frame.blend_en;
+      rows_q <= frame.rows;
+      y_q <= '0;
+    end
+    if (state_q == ROW) begin
+      fy_q <= fy;
+      upper_slot_q <= upper_mod3;
+      lower_slot_q <= (by1 == by0) ? upper_mod3 : ((upper_mod3 == 2'd2) ? 2'd0 : upper_mod3 + 2'd1);
+      class_slot_q <= class_mod3;
+      vectors_needed_q <= block_base_q + 12'(by1) + 12'd1;
+      prev_rows_needed_q <= prev_base_q + 12'(last_input_row) + 12'd1;
+    end
+    if (emit && !dummy_pending_q) begin
+      x_q <= x_q + 8'd1;
+    end
+    if (state_q == WAIT) begin
+      x_q <= '0;
+    end
+    if (row_done) begin
+      y_q <= y_q + 9'd1;
+    end
+  end
+
+  // FIELD PIPELINE ENTRY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pixel_valid <= 1'b0;
+      cur_rd_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        pixel_valid <= emit;
+      end
+      cur_rd_valid <= emit && !dummy_pending_q && (x_q[2:0] == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      pixel_dummy <= dummy_pending_q;
+      pixel_load <= load;
+      pixel_column <= load_column;
+      pixel_x <= x_q;
+      pixel_y <= y_q;
+      pixel_fy <= fy_q;
+      pixel_upper_slot <= upper_slot_q;
+      pixel_lower_slot <= lower_slot_q;
+      pixel_class_slot <= class_slot_q;
+      pixel_first_row <= (y_q == 9'd0);
+      pixel_last_row <= (y_q == rows_q - 9'd1);
+      cur_rd_bank <= cur_rows_freed[4];
+      cur_rd_addr <= {cur_rows_freed[3:0], x_q[7:3]};
+    end
+  end
+
+  assign bypass = start_q || !blend_q;
+  assign last_row = rows_q - 9'd1;
+  assign prev_base_low = prev_base_q[4:0];
+
+endmodule
