@@ -235,7 +235,8 @@ A unit starts work only when its rows are in:
   frame or ``TRACK_EN`` = 0, reference rows up to min(16j+23, H-1). It also needs a free vector-store
   row (see below).
 * Output row y of frame n needs block row by1 of its field tracked (by1 as in *Vector field*, for any x),
-  and, unless it is a start frame, persisted rows up to min(y+8, H-1).
+  or block row by0 where fy = 0, since by1 then has no weight (rows 0 to 7). Unless it is a start frame,
+  it also needs persisted rows up to min(y+8, H-1).
 
 Vector store
 ~~~~~~~~~~~~

@@ -201,7 +201,7 @@ module spf_outp_seq import spf_pkg::*; (
       upper_slot_q <= upper_mod3;
       lower_slot_q <= (by1 == by0) ? upper_mod3 : ((upper_mod3 == 2'd2) ? 2'd0 : upper_mod3 + 2'd1);
       class_slot_q <= class_mod3;
-      vectors_needed_q <= block_base_q + 12'(by1) + 12'd1;
+      vectors_needed_q <= block_base_q + 12'((fy == 6'd0) ? by0 : by1) + 12'd1;
       prev_rows_needed_q <= prev_base_q + 12'(last_input_row) + 12'd1;
     end
     if (emit && !dummy_pending_q) begin
