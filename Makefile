@@ -1,0 +1,64 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build/flow
+LANES ?=
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ROOT := $(CURDIR)
+WORK := $(ROOT)/$(BUILD)
+RESULTS := $(WORK)/results/ihp-sg13g2/spf/base
+STAMPS := $(WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) SPF_ROOT=$(ROOT) \
+	RTL_FILES="$(abspath $(RTL_FILES))" LANES=$(LANES)
+
+# STAGE INPUTS
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = flow/slices.tcl flow/pins.tcl flow/place.tcl
+
+.PHONY: synth floorplan place early check-floorplan check-flow FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its stage's inputs changes, so a stage reruns on a
+# change of content and never on a file's date alone.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.$$$$$$$$
+	@if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) RTL_FILES=$(RTL_FILES)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),DIE_AREA=$(DIE_AREA) CORE_AREA=$(CORE_AREA)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),))
+
+# STAGES
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
+	$(ORFS) do-place
+	touch $@
+
+# CHECKS
+early: $(STAMPS)/place.done
+	signoff run signoff/spf.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-flow: $(STAMPS)/place.done
+	scripts/check_flow_log.sh $(WORK)
+
+FORCE:

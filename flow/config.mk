@@ -1,0 +1,58 @@
+export DESIGN_NAME = spf
+export DESIGN_NICKNAME = spf
+export PLATFORM = ihp-sg13g2
+
+# DESIGN
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = $(if $(LANES),LANES $(LANES))
+export SDC_FILE = $(SPF_ROOT)/constraints/func.sdc
+
+# SRAM VIEWS
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Synthesis maps against the slow corner, where setup is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The clock gates are instances of sg13g2_slgcp_1 in the RTL's wrapper, so the cell leaves the
+# platform's dont-use list. The override keeps the platform's later append from restoring it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SYNTH_CANONICALIZE_TCL = $(SPF_ROOT)/flow/synth.tcl
+export ABC_AREA = 1
+export SYNTH_MEMORY_MAX_BITS = 1024
+
+# FLOORPLAN
+export CORE_MARGIN = 17.5
+export SPF_UTILIZATION = 53
+export SPF_ASPECT = 4.0
+export SPF_HALO = 20
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(SPF_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(SPF_ROOT)/flow/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(SPF_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SPF_ROOT)/flow/macros.tcl
+export POST_FLOORPLAN_TCL = $(SPF_ROOT)/flow/scan.tcl
+export PDN_TCL = $(SPF_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SPF_ROOT)/flow/slices.tcl
+export PRE_IO_PLACEMENT_TCL = $(SPF_ROOT)/flow/pins.tcl
+export POST_RESIZE_TCL = $(SPF_ROOT)/flow/place.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

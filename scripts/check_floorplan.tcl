@@ -1,0 +1,279 @@
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    puts "ERROR flow setting $name is missing from $::env(CONFIG)"
+    exit 2
+  }
+  return [dict get $settings $name]
+}
+
+foreach name {ODB CONFIG} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "ERROR set $name to an existing file"
+    exit 2
+  }
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $::env(CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "ERROR $::env(ODB) holds no design"
+  exit 2
+}
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc sram {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*u_${name}_ram*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  puts "ERROR no SRAM u_${name}_ram in the design"
+  exit 2
+}
+
+# OUTLINE
+set width [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {$width / $height}]
+set wanted [setting SPF_ASPECT]
+if {abs($aspect / $wanted - 1.0) > 0.01} {
+  fail [format "die aspect %.3f, not %.1f within 1%%" $aspect $wanted]
+} else {
+  pass [format "die %.2f x %.2f um, aspect %.3f" $width $height $aspect]
+}
+
+# UTILIZATION
+# Cells, taps and SRAMs over the core, as at the start of placement. Port buffers and repair add up to
+# ten points by the end of placement.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+set target [setting SPF_UTILIZATION]
+if {$utilization < $target - 3 || $utilization > $target + 10} {
+  fail [format "utilization %.1f%%, outside %d%% to %d%%" $utilization [expr {$target - 3}] [expr {$target + 10}]]
+} else {
+  pass [format "utilization %.1f%% against a starting %d%%" $utilization $target]
+}
+
+# SRAM ROWS
+foreach {names orient edge} {{prev0 prev1 cur0 cur1} R0 north {ref0 ref1 ref2} MX south} {
+  set previous ""
+  foreach name $names {
+    set inst [sram $name]
+    set box [$inst getBBox]
+    set flush [expr {$edge eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    if {[$inst getOrient] ne $orient || !$flush || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "u_${name}_ram is [$inst getOrient] at [um [$box xMin]] [um [$box yMin]], not $orient, fixed and flush with the $edge edge"
+    } elseif {$previous ne "" && [$box xMin] <= [[[sram $previous] getBBox] xMax]} {
+      fail "u_${name}_ram is not east of u_${previous}_ram"
+    } else {
+      pass "u_${name}_ram $orient on the $edge edge at x [um [$box xMin]]"
+    }
+    set previous $name
+  }
+}
+
+# KEEP-OUTS
+# No cell may enter an SRAM's halo, and the SRAMs may not overlap.
+set halo [expr {round([setting SPF_HALO] * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > max([$keep xMin] - $halo, [$core xMin]) && [$box xMin] < min([$keep xMax] + $halo, [$core xMax]) &&
+        [$box yMax] > max([$keep yMin] - $halo, [$core yMin]) && [$box yMin] < min([$keep yMax] + $halo, [$core yMax])} {
+      if {[incr intruders] <= 5} {
+        puts "  [$inst getName] in the halo of [$macro getName]"
+      }
+    }
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+      fail "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells inside the [setting SPF_HALO] um SRAM halos"
+} else {
+  pass "no cell inside the [setting SPF_HALO] um SRAM halos"
+}
+
+# PIN SIDES
+set north_start [[[sram cur1] getBBox] xMax]
+set south_end [[[sram ref0] getBBox] xMin]
+set west_top [[[sram prev0] getBBox] yMin]
+set misplaced 0
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[string match cur_* $name]} {
+    set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $north_start}]
+    set side "north, east of cur1"
+  } elseif {[string match ref_* $name] || [string match prev_* $name] || [string match out_* $name]} {
+    set ok [expr {[$box yMin] == [$die yMin] && [$box xMax] <= $south_end}]
+    set side "south, west of ref0"
+  } else {
+    set ok [expr {[$box xMin] == [$die xMin] && [$box yMax] <= $west_top}]
+    set side "west, below the north row"
+  }
+  if {!$ok && [incr misplaced] <= 5} {
+    puts "  $name at [um [$box xMin]] [um [$box yMin]], not $side"
+  }
+}
+if {$unplaced || $misplaced} {
+  fail "$unplaced ports unplaced and $misplaced on the wrong edge"
+} else {
+  pass "every port on its edge"
+}
+
+# ROUTING LAYERS
+# Signals stay on Metal1 to Metal5, and the grid uses TopMetal1 but never TopMetal2.
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer Metal5] getRoutingLevel]
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  set layer [$tech findLayer [setting $name]]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_signal} {
+    fail "$name is [setting $name], not a layer from Metal1 to Metal5"
+  }
+}
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        incr high_pins
+      }
+    }
+  }
+}
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        lappend supply_layers [$layer getName]
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+if {$high_pins} {
+  fail "$high_pins signal pin shapes above Metal5"
+} elseif {"TopMetal2" in $supply_layers || "TopMetal1" ni $supply_layers || "Metal5" ni $supply_layers} {
+  fail "the grid uses {$supply_layers}, where Metal5 and TopMetal1 are wanted and TopMetal2 is not"
+} else {
+  pass "signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], grid on {$supply_layers}"
+}
+
+# SCAN FLOPS
+# Every flop is a scan flop that shifts on scan_en. The chains are judged once they are stitched.
+set plain 0
+set loose 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_df* $master]} {
+    incr plain
+  } elseif {[string match sg13g2_sdf* $master]} {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+      incr loose
+    }
+  }
+}
+if {$plain || $loose} {
+  fail "$plain flops without scan and $loose scan flops off scan_en"
+} else {
+  pass "every flop is a scan flop on scan_en"
+}
+
+# SLICE SITES
+set sites [file join [file dirname $::env(ODB)] slices.tsv]
+if {![file exists $sites]} {
+  fail "no slice sites at $sites"
+} else {
+  set file [open $sites]
+  gets $file
+  set count 0
+  set moved 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name lane register bit x y orient
+    set inst [$block findInst $name]
+    incr count
+    if {$inst eq "NULL"} {
+      incr moved
+      continue
+    }
+    set location [$inst getLocation]
+    if {abs([um [lindex $location 0]] - $x) > 2.0 || abs([um [lindex $location 1]] - $y) > 2.0} {
+      incr moved
+    }
+  }
+  close $file
+  if {!$count || $moved} {
+    fail "$moved of $count sliced flops missing or more than 2 um from their sites"
+  } else {
+    pass "$count sliced flops on their sites"
+  }
+}
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
