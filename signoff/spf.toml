@@ -19,6 +19,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS NOT IN THE LIMITS
+# Clocks, resets and test pins in func, and every port in shift, where the tester drives the pins
+# with a quarter of the 40 ns period on each side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # RESETS
 [[crossing]]
 scheme = "synchroniser"
