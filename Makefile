@@ -15,8 +15,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/slices.tcl flow/pins.tcl flow/place.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan.tcl flow/pdn.tcl \
+	flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = flow/slices.tcl flow/scan_chains.tcl flow/pins.tcl flow/place.tcl
 
 .PHONY: synth floorplan place early check-floorplan check-flow FORCE
 
@@ -30,8 +31,8 @@ place: $(STAMPS)/place.done
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.$$$$$$$$
-	@if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
+	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.new; \
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) RTL_FILES=$(RTL_FILES)))
@@ -62,3 +63,33 @@ check-flow: $(STAMPS)/place.done
 	scripts/check_flow_log.sh $(WORK)
 
 FORCE:
+
+# PROJECT CHECKS
+SIGNOFF_J ?= 8
+
+.PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci
+
+model-check:
+	python3 scripts/model_selftest.py
+
+bench:
+	signoff run signoff/spf.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_J)
+
+mutants:
+	signoff run signoff/spf.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_J)
+
+coverage:
+	signoff run signoff/spf.toml --only coverage --out build/signoff/coverage -j $(SIGNOFF_J)
+
+lanes-check:
+	scripts/lanes_check.sh 13 21
+
+frame384:
+	scripts/frame384.sh
+
+fourstate:
+	scripts/fourstate.sh
+
+# The test command of the README: function first, then the flow through global placement with its
+# own checks and the early sign-off run on the placed database.
+ci: model-check bench mutants fourstate place check-flow early check-floorplan

@@ -346,6 +346,11 @@ def case_negcorr():
     # Flat current block
     second[0:16, 160:176] = 0
 
+    # Faint block: one grey level of texture, matched exactly at (3, 2), so var_c alone sets its class
+    texture = (rng.random((16, 16)) < 0.5).astype(np.int64)
+    second[0:16, 128:144] = 100 + texture
+    first[2:18, 131:147] = 90 + texture
+
     session = dma_session([first, second], [setting(rows)] * 2, plausible_table())
 
     def check(result):
@@ -354,10 +359,12 @@ def case_negcorr():
         require(tuple(field[1, 2]) == (-2, 0, 7), f"negcorr: tie block gave {field[1, 2].tolist()}")
         require(tuple(field[0, 10]) == (0, 0, 0), f"negcorr: flat block gave {field[0, 10].tolist()}")
         require(tuple(field[1, 13]) == (0, 0, 0), f"negcorr: excluded block gave {field[1, 13].tolist()}")
+        require(tuple(field[0, 8]) == (3, 2, 7), f"negcorr: faint block gave {field[0, 8].tolist()}")
 
         # The same block searched on |cov| would pick the negative offset.
         sums = model.block_sums(second, first)
         cov, var_r, var_c = model.normalize(sums)
+        require(var_c[0, 8] < 1 << 15, f"negcorr: faint block has var_c {var_c[0, 8]}")
         block = (slice(None), slice(None), 1, 5)
         magnitude = 2 * model.lg_array(np.abs(cov[block])) - model.lg_array(var_c[1, 5]) - model.lg_array(var_r[block])
         magnitude = np.where(sums["outside"][block] | (var_r[block] == 0), -4096, magnitude)
@@ -429,6 +436,26 @@ def case_malformed():
     return session, check
 
 
+def marker_errors(seed, errors, expected):
+    """Three untracked frames whose streams carry marker errors that move no data."""
+    def build():
+        rng = np.random.default_rng(seed)
+        rows = 16
+        scene = SpeckleScene(rng, rows)
+        words = [setting(rows, track_en=False)] * 3
+        session = dma_session(moving_frames(scene, 3, amplitude=1.0), words, plausible_table())
+        frame_beats = rows * 64
+        for name, error, frame, row, beat in errors:
+            beats = session[name].copy()
+            index = frame * frame_beats + row * 64 + beat
+            beats[index] ^= model.TLAST if error == "tlast" else model.TUSER
+            session[name] = beats
+
+        session["status"] = expected
+        return session, None
+    return build
+
+
 def case_enables():
     rng = np.random.default_rng(1010)
     scene = SpeckleScene(rng, 16)
@@ -443,6 +470,27 @@ def case_enables():
         require(np.any(frames[2]["field"]), "enables: BLEND_EN = 0 frame is not tracked")
         require(np.array_equal(frames[3]["out"], frames[3]["cur"]), "enables: disabled frame is blended")
         require(not np.array_equal(frames[1]["out"], frames[1]["cur"]), "enables: TRACK_EN = 0 frame not blended")
+    return session, check
+
+
+def case_prevlag():
+    # Rows 0 to 7 sample up to row y + 8 and rows 24 to 31 down to row y - 8.
+    rng = np.random.default_rng(1414)
+    rows = 32
+    scene = SpeckleScene(rng, rows)
+    first = scene.image(0.0, 0.0, decorrelation=0)
+    target = np.zeros((rows // 16, 16, 2), dtype=np.int64)
+    for bx in range(16):
+        target[0, bx] = feasible(((bx * 3) % 5 - 2, 8), bx, 0, rows // 16)
+        target[1, bx] = feasible(((bx * 2) % 5 - 2, -8), bx, 1, rows // 16)
+    frames = [first, block_copy(first, target, rng, noise=2.0)]
+    session = dma_session(frames, [setting(rows)] * 2, plausible_table())
+
+    def check(result):
+        field = result["frames"][1]["field"]
+        expect_vectors(field, target, label="prevlag")
+        _, qy = model.field_quarter(field, rows)
+        require(np.all(qy[:8] == 31) and np.all(qy[24:] == -32), "prevlag: outer rows do not reach the clamps")
     return session, check
 
 
@@ -486,6 +534,23 @@ def case_lanes(lanes, seed):
     return build
 
 
+def case_frame384():
+    # Frames 2 and 3 carry the alternating field, so the measured output period includes the slowest turns.
+    rng = np.random.default_rng(384)
+    rows = 384
+    scene = SpeckleScene(rng, rows)
+    frames = moving_frames(scene, 2)
+    targets = [alternating(rows // 16, 0), alternating(rows // 16, 1)]
+    for target in targets:
+        frames.append(block_copy(frames[-1], target, rng, noise=0))
+    session = dma_session(frames, [setting(rows)] * 4, plausible_table())
+
+    def check(result):
+        for number, target in zip((2, 3), targets):
+            expect_vectors(result["frames"][number]["field"], target, label=f"frame384 frame {number}")
+    return session, check
+
+
 CASES = {
     "workload": case_workload,
     "worstfield": case_worstfield,
@@ -497,10 +562,23 @@ CASES = {
     "gap": case_gap,
     "malformed": case_malformed,
     "enables": case_enables,
+    "markers_a": marker_errors(1515, [("cur", "tlast", 0, 4, 63), ("ref", "tlast", 0, 9, 17),
+                                      ("prev", "tlast", 1, 2, 63), ("prev", "tuser", 1, 0, 0)],
+                               model.CUR_ROW_LENGTH | model.REF_ROW_LENGTH | model.PREV_ROW_LENGTH
+                               | model.PREV_FRAME_START),
+    "markers_b": marker_errors(1616, [("cur", "tuser", 1, 7, 30), ("ref", "tlast", 1, 15, 63),
+                                      ("prev", "tlast", 0, 11, 5)],
+                               model.CUR_FRAME_START | model.REF_ROW_LENGTH | model.PREV_ROW_LENGTH),
+    "prevlag": case_prevlag,
     "reset_a": case_reset(1111, 3),
     "reset_b": case_reset(1212, 2),
     "lanes13": case_lanes(13, 1313),
     "lanes21": case_lanes(21, 2121),
+}
+
+# Written only when named: these sessions run for millions of cycles, far beyond a bench run.
+LONG_CASES = {
+    "frame384": case_frame384,
 }
 
 
@@ -534,7 +612,7 @@ def write_case(folder, session, result):
 
 def generate(name, folder):
     begin = time.monotonic()
-    session, check = CASES[name]()
+    session, check = {**CASES, **LONG_CASES}[name]()
     result = model.run_streams(session["cur"], session["ref"], session["prev"], session["settings"],
                                session["table"], session["lanes"])
     elapsed = time.monotonic() - begin
@@ -542,7 +620,8 @@ def generate(name, folder):
     if session["outputs"] is not None:
         expected = np.concatenate([model.frame_to_beats(frame) for frame in session["outputs"]])
         require(np.array_equal(expected, result["out_beats"]), f"{name}: stream model and frame model differ")
-        require(result["status"] == 0, f"{name}: clean streams give STATUS {result['status']:#04x}")
+        status = session.get("status", 0)
+        require(result["status"] == status, f"{name}: STATUS {result['status']:#04x}, expected {status:#04x}")
     require(result["ref_used"] == len(session["ref"]) and result["prev_used"] == len(session["prev"]),
             f"{name}: ref or prev beats left over")
     if check is not None:
@@ -558,11 +637,11 @@ def generate(name, folder):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all but the long ones)")
     arguments = parser.parse_args()
 
     names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    unknown = [name for name in names if name not in CASES and name not in LONG_CASES]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
 

@@ -7,6 +7,7 @@ module spf_tb;
   localparam int  LANES = 17;
   localparam real DRIVE_NS = 0.2;         // bench pins change this long after the edge
   localparam int  REPORT_LIMIT = 8;
+  localparam int  ROW_CYCLES = 265;       // output of a worst-field row, row start included
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_FRAME_ROWS = 8'h04;
@@ -97,6 +98,7 @@ module spf_tb;
   int          ref_frame_base [MAX_FRAMES + 1];
   int          prev_frame_base [MAX_FRAMES + 1];
   int          side_frame_owner [MAX_FRAMES];
+  int          side_before [MAX_FRAMES];  // side frames that pair with earlier frames
   int          side_frames;
   string       session_cases [$];
   int          session;
@@ -114,6 +116,8 @@ module spf_tb;
   int          cur_limit;
   int          ref_limit;
   int          prev_limit;
+  int          prev_source_limit;
+  logic        prev_paced;
   int          hook_frame;
   logic        abort_armed;
   int          abort_at;
@@ -144,6 +148,8 @@ module spf_tb;
   logic [31:0] sink_random;
   int          stall_left;
   int          stalled_cycles;            // cycles with out_tvalid high and out_tready low
+  longint      row_first_cycle;
+  int          row_span_max;              // first to last beat of a row
   logic [3:0]  rst_samples;
   logic [3:0]  axil_rst_samples;
   logic        clk_quiet;
@@ -257,7 +263,7 @@ module spf_tb;
   spf_tb_source #(.DEPTH(DEPTH), .SALT(32'h3c6e_f372)) u_prev_source (
     .clk          (clk),
     .restart      (source_restart),
-    .limit        (prev_limit),
+    .limit        (prev_source_limit),
     .idle_percent (idle_percent),
     .seed         (seed),
     .tdata        (prev_tdata),
@@ -268,6 +274,30 @@ module spf_tb;
     .position     (prev_position),
     .beat_count   (prev_count)
   );
+
+  // PACED PREV STREAM
+  // The prevlag case comes from a DMA that sends persisted row y + 8 only once output row y - 1 has
+  // been taken, the latest that the output allows, so the output must wait for each row.
+  function automatic int paced_limit(input int index);
+    int frame;
+    int rows;
+    if (index >= out_count)
+      return DEPTH;
+    frame = frame_of(index);
+    if (frame_is_start[frame])
+      return prev_frame_base[side_before[frame]];
+    rows = (index - out_frame_base[frame]) / 64 + 9;
+    if (rows > frame_rows[frame])
+      rows = frame_rows[frame];
+    return prev_frame_base[side_before[frame]] + rows * 64;
+  endfunction
+
+  always @(posedge clk) begin
+    if (prev_paced && !sink_restart && paced_limit(out_index) < prev_limit)
+      prev_source_limit <= paced_limit(out_index);
+    else
+      prev_source_limit <= prev_limit;
+  end
 
   // ERROR REPORTING
   function automatic void note_error(input string message);
@@ -362,6 +392,7 @@ module spf_tb;
       out_stalled <= 1'b0;
       stall_left <= 0;
       stalled_cycles <= 0;
+      row_span_max <= 0;
       sink_random <= seed ^ 32'h510e_527f | 32'h1;
     end else if (checking) begin
       if (out_stalled && !clk_settling) begin
@@ -372,6 +403,18 @@ module spf_tb;
       end
       if (out_tvalid && out_tready && !clk_quiet) begin
         check_beat(out_index, {out_tuser, out_tlast, out_tdata});
+
+        // Row time, judged only while out_tready stays high
+        if (out_index % 64 == 0)
+          row_first_cycle <= cycle;
+        if (out_index % 64 == 63 && stall_percent == 0) begin
+          if (cycle - row_first_cycle > longint'(ROW_CYCLES))
+            note_error($sformatf("out_ row ending at beat %0d took %0d cycles from its first beat, more than %0d",
+                                 out_index, cycle - row_first_cycle, ROW_CYCLES));
+          if (int'(cycle - row_first_cycle) > row_span_max)
+            row_span_max <= int'(cycle - row_first_cycle);
+        end
+
         if (out_tuser) begin
           tuser_count <= tuser_count + 1;
           tuser_previous <= tuser_last;
@@ -563,6 +606,7 @@ module spf_tb;
     int prev_first;
 
     case_name = name;
+    prev_paced = name == "prevlag";
     directory = {"tests/cases/", name, "/"};
     foreach (out_beats[i])
       out_beats[i] = 36'h8_0000_0000;
@@ -635,6 +679,7 @@ module spf_tb;
     side_frames = 0;
     session_cycles = 100000;
     for (int frame = 0; frame < frame_total; frame++) begin
+      side_before[frame] = side_frames;
       frame_value[frame] = frame_words[frame][8:0];
       frame_ctrl[frame] = frame_words[frame][10:9];
       rows = effective_rows(frame_value[frame]);
@@ -1030,8 +1075,8 @@ module spf_tb;
         $display("FIGURE block_cycles %0d", block_cycles);
       end
     end
-    $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, %0d mismatches, %0d errors",
-             case_name, cycle, out_index, out_frames_done, stalled_cycles, mismatches, errors);
+    $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, longest row %0d cycles, %0d mismatches, %0d errors",
+             case_name, cycle, out_index, out_frames_done, stalled_cycles, row_span_max, mismatches, errors);
   endtask
 
   // SCENARIO
@@ -1093,13 +1138,14 @@ module spf_tb;
         print_figure = 1'b1;
       end
       "stalls": begin
-        session_cases = '{"workload"};
+        session_cases = '{"workload", "prevlag"};
         idle_percent = 25;
-        stall_percent = 3;
+        stall_percent = 10;
       end
       "reset_clk": session_cases = '{"reset_a", "reset_b"};
       "reset_axil", "csr": session_cases = '{"reset_a"};
-      "heights", "malformed", "enables": session_cases = '{test_name};
+      "heights", "enables": session_cases = '{test_name};
+      "malformed": session_cases = '{"malformed", "markers_a", "markers_b"};
       "single_gap": begin
         session_cases = '{"single", "gap"};
         gap_cycles = 3000;

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/scripts/fourstate
+run_seconds=${RUN_SECONDS:-300}
+
+fail() {
+  echo "fourstate: FAIL $*" >&2
+  exit 1
+}
+
+# TOOLS AND FILES
+for tool in iverilog vvp python3 timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$root/tb/models/sg13g2_slgcp_1.v"
+)
+bench=$root/tests/spf_fourstate_tb.sv
+
+cd "$root" || fail "cannot enter $root"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  || fail "cannot read the RTL file list from design.json"
+for file in "${models[@]}" "$bench" $rtl; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# COMPILE
+mkdir -p "$work" || fail "cannot create $work"
+rm -f "$work/spf_fourstate.vvp" "$work/compile.log" "$work/run.log"
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s spf_fourstate_tb -o "$work/spf_fourstate.vvp" \
+  "$bench" "${models[@]}" $rtl > "$work/compile.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -f "$work/spf_fourstate.vvp" ]; then
+  grep -v "constant selects" "$work/compile.log" | head -20 >&2
+  fail "iverilog exited with $status, see $work/compile.log"
+fi
+
+# SIMULATE
+start=$(date +%s)
+timeout "$run_seconds" vvp -n "$work/spf_fourstate.vvp" > "$work/run.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+[ $status -eq 124 ] && fail "vvp timed out after $run_seconds s, see $work/run.log"
+
+# RESULT
+grep -E "^ERROR|^FATAL|FOURSTATE FAIL" "$work/run.log" | head -12
+summary=$(grep -E "^fourstate: [0-9]+ samples" "$work/run.log")
+[ -n "$summary" ] || fail "no summary line in $work/run.log (vvp exit $status)"
+echo "$summary"
+
+# vvp adds a note of its own after the bench's last line
+last=$(grep -vE '^\s*$|\$finish called at' "$work/run.log" | tail -n 1)
+[ $status -eq 0 ] || fail "vvp exited with $status after $seconds s, see $work/run.log"
+[ "$last" = "FOURSTATE PASS" ] || fail "last line is '$last', see $work/run.log"
+grep -qE "^ERROR|^FATAL|FOURSTATE FAIL" "$work/run.log" && fail "errors in $work/run.log"
+echo "fourstate: PASS in $seconds s"

@@ -1,0 +1,17 @@
+// Behavioural model of the kit's latch-based clock gate for RTL simulation.
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
