@@ -153,8 +153,8 @@ Resets
 ------
 
 Each reset is sampled by a two-flop synchronizer in its own domain, for assertion and for release, and
-clears the domain's control registers synchronously. A domain is in reset from the second rising edge
-of its clock after its reset pin falls until the second rising edge after it rises. Both clocks must run
+clears the domain's control registers synchronously. A domain is in reset from the third rising edge of
+its clock after its reset pin falls until the third rising edge after it rises. Both clocks must run
 during a reset.
 
 While the ``clk`` domain is in reset, ``cur_tready``, ``ref_tready``, ``prev_tready`` and

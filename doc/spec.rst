@@ -349,9 +349,9 @@ cycle              step
 R                  read request from the queue (t - 6 <= R <= t + k - 4)
 I = R + 1          read issue, address at the macro
 I + 2              word in rdata, operand byte taken into the queue slot
-t + k              pixel k launches: horizontal interpolation, current pixel, coefficient
-t + k + 1          vertical interpolation, product a c
-t + k + 2          product a s
+t + k              pixel k launches: horizontal interpolation, current pixel, table index
+t + k + 1          vertical interpolation, coefficient from the table
+t + k + 2          products a s and a c
 t + k + 3          blend, pixel 3 writes the beat to the output register or skid buffer
 t + 7              beat on ``out_tdata`` when the output register is free
 =================  ==========================================================================
@@ -370,7 +370,7 @@ return the credit. At one beat every four cycles it needs four credits, so the o
 beats than it can store, and ``out_tready`` low only stops new beats from starting.
 
 With every input valid and ``out_tready`` high, a row of the worst field (neighbouring blocks at
-(+8, +8) and (-8, -8)) is output in 265 cycles in the RTL, including the row start, within the 296
+(+8, +8) and (-8, -8)) is output in 267 cycles in the RTL, including the row start, within the 296
 cycles of the turn budget.
 
 Frame drain and first frame
@@ -411,10 +411,12 @@ outside from the same source with rising edges aligned to ``clk``, and every pat
 timed as synchronous. No crossing has a synchronizer.
 
 ``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Each is sampled by a
-two-flop synchronizer in its own domain, for assertion as well as release, and the synchronized reset
-clears the domain's control registers synchronously. So a reset takes effect at the second rising edge
-after the pin falls and ends at the second after it rises. While a domain is in reset none of its ports
-accepts a transfer.
+two-flop synchronizer in its own domain, for assertion as well as release. One more stage drives the
+domain's reset (in the ``clk`` domain, one flop for each main unit), which clears the domain's control
+registers synchronously. So a reset takes effect at the third rising edge after the pin falls and ends
+at the third after it rises. While a domain is in reset none of its ports accepts a transfer. The ready
+and valid flops at the ports are cleared from the second flop of the synchronizer, so they fall at the
+edge at which the reset takes effect and drive their pins without a gate.
 
 * ``clk`` domain alone: every stream input and the output stop (``*_tready`` and ``out_tvalid`` low),
   all counters and queues clear, and the next frame after release is a start frame. The CSR registers
@@ -437,3 +439,54 @@ H/16 x 72,000 cycles, 1.728 M cycles at 384 rows, or 66.5 frames/s at 115 MHz.
 The testbench prints ``FIGURE block_cycles N``: the output frame period, from one output ``tuser`` beat
 to the next, divided by the number of blocks of the frame, measured with every input valid and
 ``out_tready`` high.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle with its long edges north and south, and the core 17.5 um inside it. Its
+area comes from a starting utilization of 53%: the placed cells at the start of global placement, with
+scan flops, plus the seven SRAMs, over the core area. Until the outline is frozen the flow works the die
+out from the synthesized netlist in the same way. The first placement at 17 lanes gave a die of
+4,037 x 1,009 um (run *second placement* in runs/), against the plan's estimate of 3,750 x 940 um,
+because the logic came out larger than the 33,000 cells estimated.
+
+Each SRAM is 784.48 x 191.34 um and has its pins on one long edge. The rows are:
+
+* North, flush with the north edge, orientation R0 so that the pins face south: prev0, prev1, cur0 and
+  cur1 from west to east, 40 um apart, 3,258 um in all. The ``cur_`` pins take the free north edge east of
+  cur1.
+* South, flush with the south and east edges, orientation MX so that the pins face north: ref0, ref1 and
+  ref2, 40 um apart, 2,433 um in all. The ``ref_``, ``prev_`` and ``out_`` pins take the free south edge
+  west of ref0.
+* The middle band between the rows holds the logic. The lanes run in lane order from west to east under
+  cur0 and cur1 and over ref0 to ref2, with the normalizer at their west end, then the vector store,
+  warp, blend and table under prev0 and prev1. The CSR slave, the reset synchronizers and the scan ports
+  are at the west edge with the ``csr_``, clock, reset and test pins.
+
+So every SRAM read is local: cur and ref face the lanes from both sides, and prev and cur face the warp
+and blend. Only the ``prev_`` writes and the output beats cross the band. The broadcast pixel, the window
+taps, the normalizer input shift and the SRAM read buses run east-west along the band.
+
+The window taps, the lane accumulators and the normalizer input registers are placed as bit slices by
+the flow, after scan replacement and before global placement: one column group a lane, lanes from west to
+east, bits from south to north. They are fixed, and a check on the final database holds each within 2 um
+of its site, in slice order.
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps over the SRAMs that cross their
+Metal4 supply pins, and TopMetal1 straps across the short height, which are the block's supply pins.
+TopMetal2 is left to the chip. The static drop is at most 3% on each rail.
+
+Clocking
+--------
+
+``clk`` and ``axil_clk`` enter at the west edge. Each has one tree, and the two are balanced to each
+other at their registers, since every path between them is timed as synchronous. The lanes and the blend
+are on gated branches, one clock gate each.
+
+The SRAM inputs need 0.85 ns (A_ADDR) and 1.05 ns (A_DIN) of hold at the slow corner, against about
+0.35 ns of clock-to-output of the flops that drive them. The SRAM clock pins are therefore fed from an
+earlier point of the ``clk`` tree, about 0.8 ns ahead of the registers. This leaves the SRAM inputs
+0.8 ns less for setup, where they have several nanoseconds to spare, and gives the read path 0.8 ns
+more: A_CLK to A_DOUT is 6.42 to 6.59 ns at the slow corner (6.9 ns with OCV), so with 0.26 ns of
+uncertainty and the early clock the capture flops under the DOUT pins have about 2 ns for wire and setup.
+Until the tree is built, the constraints model the early clock as a latency on the SRAM clock pins.

@@ -63,21 +63,40 @@ module spf #(
   import spf_pkg::*;
 
   // RESETS
-  logic reset;
-  logic axil_reset;
+  // The clk domain's reset has one retimed copy for each stream input, the SRAM ports, the tracker, the
+  // output side and the frame queue with the status.
+  logic [6:0] resets;
+  logic [2:0] input_reset;
+  logic       bufs_reset;
+  logic       corr_reset;
+  logic       outp_reset;
+  logic       reset;
+  logic       reset_next;
+  logic       axil_reset;
+  logic       axil_reset_next;
 
-  spf_rst_sync u_rst_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+  spf_rst_sync #(
+    .COPIES (7)
+  ) u_rst_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (resets),
+    .reset_next (reset_next)
   );
 
+  assign bufs_reset  = resets[0];
+  assign corr_reset  = resets[1];
+  assign outp_reset  = resets[2];
+  assign reset       = resets[3];
+  assign input_reset = resets[6:4];
+
   spf_rst_sync u_axil_rst_sync (
-    .clk       (axil_clk),
-    .rst_n     (axil_rst_n),
-    .test_mode (test_mode),
-    .reset     (axil_reset)
+    .clk        (axil_clk),
+    .rst_n      (axil_rst_n),
+    .test_mode  (test_mode),
+    .reset      (axil_reset),
+    .reset_next (axil_reset_next)
   );
 
   // Scan chains are inserted by the flow, which reconnects these ports.
@@ -99,6 +118,7 @@ module spf #(
   ) u_csr (
     .clk          (axil_clk),
     .reset        (axil_reset),
+    .reset_next   (axil_reset_next),
     .awaddr       (csr_awaddr),
     .awvalid      (csr_awvalid),
     .awready      (csr_awready),
@@ -195,6 +215,7 @@ module spf #(
   logic        outp_cur_rd_bank;
   logic [8:0]  outp_cur_rd_addr;
   logic [1:0]  outp_prev_rd_valid;
+  logic [1:0]  outp_prev_rd_claim;
   logic [8:0]  outp_prev_rd_addr0;
   logic [8:0]  outp_prev_rd_addr1;
   logic [63:0] cur0_rdata;
@@ -207,7 +228,9 @@ module spf #(
 
   spf_bufs u_bufs (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (bufs_reset),
+    .input_reset        (input_reset),
+    .reset_next         (reset_next),
     .cur_tdata          (cur_tdata),
     .cur_tvalid         (cur_tvalid),
     .cur_tready         (cur_tready),
@@ -249,6 +272,7 @@ module spf #(
     .outp_cur_rd_bank   (outp_cur_rd_bank),
     .outp_cur_rd_addr   (outp_cur_rd_addr),
     .outp_prev_rd_valid (outp_prev_rd_valid),
+    .outp_prev_rd_claim (outp_prev_rd_claim),
     .outp_prev_rd_addr0 (outp_prev_rd_addr0),
     .outp_prev_rd_addr1 (outp_prev_rd_addr1),
     .cur0_rdata         (cur0_rdata),
@@ -275,7 +299,7 @@ module spf #(
     .LANES (LANES)
   ) u_corr (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (corr_reset),
     .scan_en       (scan_en),
     .frame_valid   (trk_frame_valid),
     .frame         (trk_frame),
@@ -307,7 +331,8 @@ module spf #(
   // OUTPUT
   spf_output_path u_outp (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (outp_reset),
+    .reset_next     (reset_next),
     .scan_en        (scan_en),
     .frame_valid    (outp_frame_valid),
     .frame          (outp_frame),
@@ -328,6 +353,7 @@ module spf #(
     .cur_rd_bank    (outp_cur_rd_bank),
     .cur_rd_addr    (outp_cur_rd_addr),
     .prev_rd_valid  (outp_prev_rd_valid),
+    .prev_rd_claim  (outp_prev_rd_claim),
     .prev_rd_addr0  (outp_prev_rd_addr0),
     .prev_rd_addr1  (outp_prev_rd_addr1),
     .cur0_rdata     (cur0_rdata),

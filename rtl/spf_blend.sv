@@ -105,7 +105,7 @@ module spf_blend (
     end
   end
 
-  // S2: HORIZONTAL INTERPOLATION AND COEFFICIENT
+  // S2: HORIZONTAL INTERPOLATION AND TABLE INDEX
   logic [7:0] current;
   logic [5:0] table_index;
   logic [9:0] upper_h;
@@ -121,18 +121,20 @@ module spf_blend (
   logic [9:0] upper_h_q;
   logic [9:0] lower_h_q;
   logic [1:0] ay_q;
-  logic [7:0] alpha3_q;
+  logic [5:0] table_index3_q;
+  logic       bypass3_q;
   logic [7:0] current3_q;
 
   always_ff @(posedge gclk) begin
     upper_h_q <= upper_h;
     lower_h_q <= lower_h;
     ay_q <= ay;
-    alpha3_q <= bypass ? 8'd0 : table_flat[8 * table_index +: 8];
+    table_index3_q <= table_index;
+    bypass3_q <= bypass;
     current3_q <= current;
   end
 
-  // S3: VERTICAL INTERPOLATION AND CURRENT PRODUCT
+  // S3: VERTICAL INTERPOLATION AND COEFFICIENT
   logic [2:0]  upper_weight;
   logic [7:0]  sample;
 
@@ -141,24 +143,22 @@ module spf_blend (
 
   logic [7:0]  sample4_q;
   logic [7:0]  alpha4_q;
-  logic [15:0] current_product4_q;
   logic [7:0]  current4_q;
 
   always_ff @(posedge gclk) begin
     sample4_q <= sample;
-    alpha4_q <= alpha3_q;
-    current_product4_q <= alpha3_q * current3_q;
+    alpha4_q <= bypass3_q ? 8'd0 : table_flat[8 * table_index3_q +: 8];
     current4_q <= current3_q;
   end
 
-  // S4: SAMPLE PRODUCT
+  // S4: PRODUCTS
   logic [15:0] sample_product5_q;
   logic [15:0] current_product5_q;
   logic [7:0]  current5_q;
 
   always_ff @(posedge gclk) begin
     sample_product5_q <= alpha4_q * sample4_q;
-    current_product5_q <= current_product4_q;
+    current_product5_q <= alpha4_q * current4_q;
     current5_q <= current4_q;
   end
 

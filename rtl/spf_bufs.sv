@@ -2,6 +2,8 @@
 module spf_bufs import spf_pkg::*; (
   input  logic        clk,
   input  logic        reset,
+  input  logic [2:0]  input_reset,        // cur, ref and prev inputs
+  input  logic        reset_next,
   input  logic [31:0] cur_tdata,
   input  logic        cur_tvalid,
   output logic        cur_tready,
@@ -43,6 +45,7 @@ module spf_bufs import spf_pkg::*; (
   input  logic        outp_cur_rd_bank,
   input  logic [8:0]  outp_cur_rd_addr,
   input  logic [1:0]  outp_prev_rd_valid,
+  input  logic [1:0]  outp_prev_rd_claim,
   input  logic [8:0]  outp_prev_rd_addr0,
   input  logic [8:0]  outp_prev_rd_addr1,
   output logic [63:0] cur0_rdata,
@@ -76,7 +79,8 @@ module spf_bufs import spf_pkg::*; (
     .GROUP (GROUP_CUR)
   ) u_cur_in (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (input_reset[0]),
+    .reset_next        (reset_next),
     .s_tdata           (cur_tdata),
     .s_tvalid          (cur_tvalid),
     .s_tready          (cur_tready),
@@ -101,7 +105,8 @@ module spf_bufs import spf_pkg::*; (
     .GROUP (GROUP_REF)
   ) u_ref_in (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (input_reset[1]),
+    .reset_next        (reset_next),
     .s_tdata           (ref_tdata),
     .s_tvalid          (ref_tvalid),
     .s_tready          (ref_tready),
@@ -126,7 +131,8 @@ module spf_bufs import spf_pkg::*; (
     .GROUP (GROUP_PREV)
   ) u_prev_in (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (input_reset[2]),
+    .reset_next        (reset_next),
     .s_tdata           (prev_tdata),
     .s_tvalid          (prev_tvalid),
     .s_tready          (prev_tready),
@@ -151,6 +157,7 @@ module spf_bufs import spf_pkg::*; (
   logic [1:0] cur_trk_hit;
   logic [1:0] cur_outp_hit;
   logic [6:0] read_valid;
+  logic [6:0] read_claim;
   logic [8:0] read_addr [7];
   logic [6:0] write_valid;
   logic [6:0] write_ack;
@@ -171,6 +178,10 @@ module spf_bufs import spf_pkg::*; (
   assign read_addr[5]  = outp_prev_rd_addr0;
   assign read_valid[6] = outp_prev_rd_valid[1];
   assign read_addr[6]  = outp_prev_rd_addr1;
+
+  // Only the warp cancels reads late.
+  assign read_claim[4:0] = read_valid[4:0];
+  assign read_claim[6:5] = outp_prev_rd_claim;
 
   // The tracker and the output work on adjacent bands, so they never read the same cur bank.
   always_ff @(posedge clk) begin
@@ -206,6 +217,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[0]),
+    .read_claim  (read_claim[0]),
     .read_addr   (read_addr[0]),
     .write_valid (write_valid[0]),
     .write_addr  (cur_wr_addr),
@@ -235,6 +247,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[1]),
+    .read_claim  (read_claim[1]),
     .read_addr   (read_addr[1]),
     .write_valid (write_valid[1]),
     .write_addr  (cur_wr_addr),
@@ -264,6 +277,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[2]),
+    .read_claim  (read_claim[2]),
     .read_addr   (read_addr[2]),
     .write_valid (write_valid[2]),
     .write_addr  (ref_wr_addr),
@@ -293,6 +307,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[3]),
+    .read_claim  (read_claim[3]),
     .read_addr   (read_addr[3]),
     .write_valid (write_valid[3]),
     .write_addr  (ref_wr_addr),
@@ -322,6 +337,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[4]),
+    .read_claim  (read_claim[4]),
     .read_addr   (read_addr[4]),
     .write_valid (write_valid[4]),
     .write_addr  (ref_wr_addr),
@@ -351,6 +367,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[5]),
+    .read_claim  (read_claim[5]),
     .read_addr   (read_addr[5]),
     .write_valid (write_valid[5]),
     .write_addr  (prev_wr_addr),
@@ -380,6 +397,7 @@ module spf_bufs import spf_pkg::*; (
     .clk         (clk),
     .reset       (reset),
     .read_valid  (read_valid[6]),
+    .read_claim  (read_claim[6]),
     .read_addr   (read_addr[6]),
     .write_valid (write_valid[6]),
     .write_addr  (prev_wr_addr),

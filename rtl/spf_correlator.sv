@@ -34,7 +34,7 @@ module spf_correlator import spf_pkg::*; #(
 
   localparam int WORDS = (LANES > 17) ? 6 : 4;
   localparam int FIRST_WORD = WORDS / 2 - 1;   // words fetched left of the block
-  localparam int WEST = (LANES + 1) / 2;       // lanes fed by the west half register
+  localparam int GROUPS = 4;                   // broadcast registers, one for each quarter of the lanes
 
   logic [3:0]  phase_q;
   logic        fetch_q;
@@ -80,10 +80,10 @@ module spf_correlator import spf_pkg::*; #(
   logic        head_valid_q;
   logic        head_first_q;
   logic        head_last_q;
-  logic [7:0]  half_pixel [2];
-  logic [1:0]  half_first;
-  logic [1:0]  half_load;
-  logic [1:0]  half_gate;
+  logic [7:0]  group_pixel [GROUPS];
+  logic [GROUPS-1:0] group_first;
+  logic [GROUPS-1:0] group_load;
+  logic [GROUPS-1:0] group_gate;
   logic [3:0]  job_bx_q;
   logic [4:0]  job_pass_q;
   logic        job_top_q;
@@ -114,10 +114,25 @@ module spf_correlator import spf_pkg::*; #(
 
   // FRAME AND BLOCK-ROW SCHEDULE
   // A row of fetches takes 16 cycles, so block rows start and end on the edge after phase 15.
+  // The phase and the last fetch are decoded a cycle early, since the fetch position changes only
+  // after phase 15.
+  logic phase_last_q;
+  logic fetch_last_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_last_q <= 1'b0;
+      fetch_last_q <= 1'b0;
+    end else begin
+      phase_last_q <= phase_q == 4'd14;
+      fetch_last_q <= bx_q == 4'd15 && pass_q == 5'd16 && row_q == 4'd15;
+    end
+  end
+
   assign skip_frame = frame.start || !frame.track_en;
   assign last_block_row = block_row_q == frame.rows[8:4] - 5'd1;
-  assign fetch_last = bx_q == 4'd15 && pass_q == 5'd16 && row_q == 4'd15;
-  assign advance = phase_q == 4'd15 && ((fetch_q && fetch_last) || skip_q);
+  assign fetch_last = fetch_last_q;
+  assign advance = phase_last_q && ((fetch_q && fetch_last) || skip_q);
 
   assign cur_gap = cur_rows_in - cur_first_q;
   assign ref_gap = ref_rows_in - ref_first_q;
@@ -145,7 +160,7 @@ module spf_correlator import spf_pkg::*; #(
       row_q <= 4'd0;
     end else begin
       phase_q <= phase_q + 4'd1;
-      if (phase_q == 4'd15) begin
+      if (phase_last_q) begin
         if (fetch_q) begin
           row_q <= row_q + 4'd1;
           if (row_q == 4'd15) begin
@@ -308,11 +323,11 @@ module spf_correlator import spf_pkg::*; #(
     head_first_q <= mrow_first_q && phase_q == 4'd10;
   end
 
-  // HALF REGISTERS
-  // The head register sits in the middle of the lanes and each half register in the middle of its half,
-  // so every hop of the broadcast pixel gets a cycle of wire. The two halves hold equal values, so their
-  // registers carry keep to stop synthesis from merging them.
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  // QUARTER REGISTERS
+  // The head register sits in the middle of the lanes and each quarter register in the middle of its
+  // quarter, so every hop of the broadcast pixel gets a cycle of wire and a short fanout. The quarters
+  // hold equal values, so their registers carry keep to stop synthesis from merging them.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_quarter
     logic [7:0] pixel_q;
     logic       valid_q;
     logic       first_q;
@@ -344,15 +359,15 @@ module spf_correlator import spf_pkg::*; #(
       end
     end
 
-    assign half_pixel[h] = pixel_q;
-    assign half_first[h] = first_q;
-    assign half_load[h] = slot_load_q;
-    assign half_gate[h] = gate_q;
+    assign group_pixel[g] = pixel_q;
+    assign group_first[g] = first_q;
+    assign group_load[g] = slot_load_q;
+    assign group_gate[g] = gate_q;
   end
 
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    localparam int HALF = (i < WEST) ? 0 : 1;
+    localparam int GROUP = i * GROUPS / LANES;
 
     logic        gclk;
     logic [23:0] next_cr;
@@ -361,16 +376,16 @@ module spf_correlator import spf_pkg::*; #(
 
     spf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (half_gate[HALF]),
+      .enable      (group_gate[GROUP]),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     spf_lane u_lane (
       .clk   (gclk),
-      .pixel (half_pixel[HALF]),
+      .pixel (group_pixel[GROUP]),
       .tap   (taps[8 * i +: 8]),
-      .first (half_first[HALF]),
+      .first (group_first[GROUP]),
       .s_cr  (lane_cr[i]),
       .s_r   (lane_r[i]),
       .s_rr  (lane_rr[i])
@@ -389,7 +404,7 @@ module spf_correlator import spf_pkg::*; #(
 
     spf_norm_slot u_slot (
       .clk     (gclk),
-      .load    (half_load[HALF]),
+      .load    (group_load[GROUP]),
       .shift   (norm_shift),
       .s_cr    (lane_cr[i]),
       .s_r     (lane_r[i]),
@@ -406,9 +421,9 @@ module spf_correlator import spf_pkg::*; #(
   // BLOCK SUMS
   spf_block_sums u_block_sums (
     .clk   (clk),
-    .pixel (half_pixel[0]),
-    .first (half_first[0]),
-    .load  (half_load[0]),
+    .pixel (head_pixel_q),
+    .first (head_first_q),
+    .load  (group_load[0]),
     .s_c   (block_c),
     .s_cc  (block_cc)
   );
@@ -429,7 +444,7 @@ module spf_correlator import spf_pkg::*; #(
   ) u_norm (
     .clk        (clk),
     .reset      (reset),
-    .start      (half_load[0]),
+    .start      (group_load[0]),
     .job_bx     (job_bx_q),
     .job_pass   (job_pass_q),
     .job_top    (job_top_q),

@@ -4,6 +4,7 @@ module spf_csr #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic [7:0]   awaddr,
   input  logic         awvalid,
   output logic         awready,
@@ -57,9 +58,9 @@ module spf_csr #(
   logic [31:0] write_data;
   logic [3:0]  write_strb;
 
-  assign awready   = awready_q & ~reset;
-  assign wready    = wready_q & ~reset;
-  assign bvalid    = bvalid_q & ~reset;
+  assign awready   = awready_q;
+  assign wready    = wready_q;
+  assign bvalid    = bvalid_q;
   assign aw_fire   = awvalid & awready;
   assign w_fire    = wvalid & wready;
   assign aw_have   = aw_fire | aw_held_q;
@@ -69,18 +70,20 @@ module spf_csr #(
   assign w_held_d  = w_have & ~write;
   assign bvalid_d  = write | (bvalid_q & ~bready);
 
-  // The ready flops are set in reset and masked by it, so an access is taken in the first cycle after.
+  // The ready and valid flops drive their pins directly. They clear at the edge at which the reset
+  // begins, and the readies rise at the edge at which it ends, so an access is taken in the first
+  // cycle after.
   always_ff @(posedge clk) begin
     if (reset) begin
-      awready_q <= 1'b1;
-      wready_q  <= 1'b1;
+      awready_q <= ~reset_next;
+      wready_q  <= ~reset_next;
       bvalid_q  <= 1'b0;
       aw_held_q <= 1'b0;
       w_held_q  <= 1'b0;
     end else begin
-      awready_q <= ~aw_held_d & ~bvalid_d;
-      wready_q  <= ~w_held_d & ~bvalid_d;
-      bvalid_q  <= bvalid_d;
+      awready_q <= ~reset_next & ~aw_held_d & ~bvalid_d;
+      wready_q  <= ~reset_next & ~w_held_d & ~bvalid_d;
+      bvalid_q  <= ~reset_next & bvalid_d;
       aw_held_q <= aw_held_d;
       w_held_q  <= w_held_d;
     end
@@ -173,8 +176,8 @@ module spf_csr #(
   logic        ar_fire;
   logic        rvalid_d;
 
-  assign arready  = arready_q & ~reset;
-  assign rvalid   = rvalid_q & ~reset;
+  assign arready  = arready_q;
+  assign rvalid   = rvalid_q;
   assign ar_fire  = arvalid & arready;
   assign rvalid_d = ar_fire | (rvalid_q & ~rready);
 
@@ -196,11 +199,11 @@ module spf_csr #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      arready_q <= 1'b1;
+      arready_q <= ~reset_next;
       rvalid_q  <= 1'b0;
     end else begin
-      arready_q <= ~rvalid_d;
-      rvalid_q  <= rvalid_d;
+      arready_q <= ~reset_next & ~rvalid_d;
+      rvalid_q  <= ~reset_next & rvalid_d;
     end
   end
 

@@ -1,4 +1,4 @@
-// Four-entry queue of frame descriptors with one writer and four readers.
+// Four-entry queue of frame descriptors with one writer and four registered readers.
 module spf_frame_queue import spf_pkg::*; (
   input  logic   clk,
   input  logic   reset,
@@ -21,12 +21,16 @@ module spf_frame_queue import spf_pkg::*; (
 
   localparam int READERS = 4;
 
-  frame_t     entry_q [4];
-  logic [2:0] write_q;
-  logic [2:0] read_q [READERS];
+  frame_t             entry_q [4];
+  logic [2:0]         write_q;
+  logic [2:0]         write_d;
+  logic [2:0]         read_q [READERS];
+  logic [2:0]         read_d [READERS];
   logic [READERS-1:0] next;
   logic [READERS-1:0] reader_full;
-  logic [READERS-1:0] reader_valid;
+  logic               full_q;
+  logic               valid_q [READERS];
+  frame_t             frame_q [READERS];
 
   assign next = {prev_frame_next, ref_frame_next, outp_frame_next, trk_frame_next};
 
@@ -38,37 +42,58 @@ module spf_frame_queue import spf_pkg::*; (
   end
 
   // POINTERS
+  assign write_d = write_q + 3'(push);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_q <= 3'd0;
-    end else if (push) begin
-      write_q <= write_q + 3'd1;
+    end else begin
+      write_q <= write_d;
     end
   end
 
+  // READ PORTS
+  // Each reader sees its entry and the queue's fullness from flops, loaded from the pointers as they
+  // will be after this edge, so a reader sees the same entries in the same cycles as without them.
   for (genvar r = 0; r < READERS; r++) begin : g_reader
+    assign read_d[r] = read_q[r] + 3'(next[r] && valid_q[r]);
+    assign reader_full[r] = (read_d[r][2] != write_d[2]) && (read_d[r][1:0] == write_d[1:0]);
+
     always_ff @(posedge clk) begin
       if (reset) begin
-        read_q[r] <= 3'd0;
-      end else if (next[r] && reader_valid[r]) begin
-        read_q[r] <= read_q[r] + 3'd1;
+        read_q[r]  <= 3'd0;
+        valid_q[r] <= 1'b0;
+      end else begin
+        read_q[r]  <= read_d[r];
+        valid_q[r] <= read_d[r] != write_d;
       end
     end
 
-    assign reader_valid[r] = read_q[r] != write_q;
-    assign reader_full[r]  = (read_q[r][2] != write_q[2]) && (read_q[r][1:0] == write_q[1:0]);
+    always_ff @(posedge clk) begin
+      if (push && write_q[1:0] == read_d[r][1:0]) begin
+        frame_q[r] <= push_frame;
+      end else begin
+        frame_q[r] <= entry_q[read_d[r][1:0]];
+      end
+    end
   end
 
-  assign full = |reader_full;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full_q <= 1'b0;
+    end else begin
+      full_q <= |reader_full;
+    end
+  end
 
-  // READ PORTS
-  assign trk_frame_valid  = reader_valid[0];
-  assign trk_frame        = entry_q[read_q[0][1:0]];
-  assign outp_frame_valid = reader_valid[1];
-  assign outp_frame       = entry_q[read_q[1][1:0]];
-  assign ref_frame_valid  = reader_valid[2];
-  assign ref_frame        = entry_q[read_q[2][1:0]];
-  assign prev_frame_valid = reader_valid[3];
-  assign prev_frame       = entry_q[read_q[3][1:0]];
+  assign full             = full_q;
+  assign trk_frame_valid  = valid_q[0];
+  assign trk_frame        = frame_q[0];
+  assign outp_frame_valid = valid_q[1];
+  assign outp_frame       = frame_q[1];
+  assign ref_frame_valid  = valid_q[2];
+  assign ref_frame        = frame_q[2];
+  assign prev_frame_valid = valid_q[3];
+  assign prev_frame       = frame_q[3];
 
 endmodule

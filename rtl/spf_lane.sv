@@ -27,9 +27,9 @@ module spf_lane (
 
   // PASS SUMS
   always_ff @(posedge clk) begin
-    s_cr_q <= (first_q ? 24'd0 : s_cr_q) + 24'(product_cr_q);
-    s_r_q <= (first_q ? 16'd0 : s_r_q) + 16'(ref_q);
-    s_rr_q <= (first_q ? 24'd0 : s_rr_q) + 24'(product_rr_q);
+    s_cr_q <= first_q ? 24'(product_cr_q) : s_cr_q + 24'(product_cr_q);
+    s_r_q <= first_q ? 16'(ref_q) : s_r_q + 16'(ref_q);
+    s_rr_q <= first_q ? 24'(product_rr_q) : s_rr_q + 24'(product_rr_q);
   end
 
   assign s_cr = s_cr_q;

@@ -2,6 +2,7 @@
 module spf_out (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_next,
 
   // BEATS FROM THE BLEND
   input  logic        launch_beat,
@@ -84,19 +85,31 @@ module spf_out (
   end
 
   // OUTPUT REGISTER
+  // The valid clears at the edge at which the reset begins, so it drives its pin without a gate.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_next) begin
       out_tvalid <= 1'b0;
     end else if (output_free) begin
       out_tvalid <= from_skid || from_beat;
     end
   end
 
+  // The markers are reset so that no control output is unknown before the first beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      {out_frame_end_q, out_tuser, out_tlast} <= 3'b000;
+    end else if (from_skid) begin
+      {out_frame_end_q, out_tuser, out_tlast} <= skid_head[34:32];
+    end else if (from_beat) begin
+      {out_frame_end_q, out_tuser, out_tlast} <= {beat_frame_end, beat_user, beat_last};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_skid) begin
-      {out_frame_end_q, out_tuser, out_tlast, out_tdata} <= skid_head;
+      out_tdata <= skid_head[31:0];
     end else if (from_beat) begin
-      {out_frame_end_q, out_tuser, out_tlast, out_tdata} <= {beat_frame_end, beat_user, beat_last, beat_data};
+      out_tdata <= beat_data;
     end
   end
 

@@ -42,9 +42,12 @@ module spf_outp_seq import spf_pkg::*; (
   output logic [4:0]  prev_base_low
 );
 
+  // A row's geometry takes three cycles, ROW, BLOCKS and NEEDS, before the sequencer waits for its data.
   typedef enum logic [2:0] {
     IDLE,
     ROW,
+    BLOCKS,
+    NEEDS,
     WAIT,
     RUN,
     DRAIN
@@ -66,6 +69,8 @@ module spf_outp_seq import spf_pkg::*; (
   logic [1:0]  class_slot_q;
   logic [11:0] vectors_needed_q;  // vs_rows_done must reach this
   logic [11:0] prev_rows_needed_q;
+  logic [11:0] rows_read_q;       // cur rows read completely
+  logic        x_last_q;          // x_q is 255
 
   // RESIDUES
   function automatic logic [1:0] mod3(input logic [4:0] value);
@@ -79,6 +84,8 @@ module spf_outp_seq import spf_pkg::*; (
   endfunction
 
   // ROW GEOMETRY
+  // ROW clamps the row to the span of block centers, BLOCKS finds the upper block row and the weight,
+  // and NEEDS forms the global block rows that the row waits for and frees.
   logic [4:0]  blocks;
   logic [4:0]  last_block;
   logic [4:0]  upper_limit;
@@ -87,25 +94,35 @@ module spf_outp_seq import spf_pkg::*; (
   logic [9:0]  uy;
   logic [4:0]  by0;
   logic [4:0]  by1;
-  logic [5:0]  fy;
+  logic [4:0]  by_needed;
   logic [8:0]  last_input_row;
   logic [8:0]  released_rows;
   logic [1:0]  upper_mod3;
   logic [1:0]  class_mod3;
+  logic [9:0]  uy_q;
+  logic [8:0]  last_input_row_q;
+  logic [8:0]  released_rows_q;
+  logic [4:0]  by0_q;
 
   assign blocks = rows_q[8:4];
   assign last_block = blocks - 5'd1;
   assign upper_limit = (blocks > 5'd1) ? blocks - 5'd2 : 5'd0;
+
+  // Row
   assign uy_raw = $signed({1'b0, y_q, 1'b0}) - 11'sd15;
   assign uy_max = {last_block, 5'd0};
   assign uy = (uy_raw < 0) ? 10'd0 : ((uy_raw[9:0] > uy_max) ? uy_max : uy_raw[9:0]);
-  assign by0 = (uy[9:5] > upper_limit) ? upper_limit : uy[9:5];
-  assign by1 = (by0 < last_block) ? by0 + 5'd1 : by0;
-  assign fy = 6'(uy - {by0, 5'd0});
   assign last_input_row = (y_q + 9'd8 > rows_q - 9'd1) ? rows_q - 9'd1 : y_q + 9'd8;
   assign released_rows = (y_q > 9'd9) ? y_q - 9'd9 : 9'd0;
-  assign upper_mod3 = add_mod3(block_base_mod3_q, mod3(by0));
   assign class_mod3 = add_mod3(block_base_mod3_q, mod3(y_q[8:4]));
+
+  // Blocks
+  assign by0 = (uy_q[9:5] > upper_limit) ? upper_limit : uy_q[9:5];
+
+  // Needs
+  assign by1 = (by0_q < last_block) ? by0_q + 5'd1 : by0_q;
+  assign by_needed = (fy_q == 6'd0) ? by0_q : by1;
+  assign upper_mod3 = add_mod3(block_base_mod3_q, mod3(by0_q));
 
   // WAIT CONDITIONS
   logic vectors_ready;
@@ -125,7 +142,7 @@ module spf_outp_seq import spf_pkg::*; (
   logic [3:0] load_column;
 
   assign emit = (state_q == RUN) && advance;
-  assign row_done = emit && !dummy_pending_q && (x_q == 8'd255);
+  assign row_done = emit && !dummy_pending_q && x_last_q;
   assign load = dummy_pending_q || (x_q == 8'd0) || ((x_q[3:0] == 4'd8) && (x_q[7:4] != 4'd0) && (x_q[7:4] != 4'd15));
   assign load_column = dummy_pending_q ? 4'd0 : x_q[7:4] + 4'd1;
 
@@ -136,7 +153,7 @@ module spf_outp_seq import spf_pkg::*; (
       block_base_q <= '0;
       block_base_mod3_q <= '0;
       prev_base_q <= '0;
-      cur_rows_freed <= '0;
+      rows_read_q <= '0;
       vs_rows_freed <= '0;
       prev_needed <= '0;
       frame_next <= 1'b0;
@@ -151,9 +168,15 @@ module spf_outp_seq import spf_pkg::*; (
           end
         end
         ROW: begin
+          state_q <= BLOCKS;
+        end
+        BLOCKS: begin
+          state_q <= NEEDS;
+          prev_needed <= start_q ? prev_base_q : prev_base_q + 12'(released_rows_q);
+        end
+        NEEDS: begin
           state_q <= WAIT;
-          vs_rows_freed <= block_base_q + 12'(by0);
-          prev_needed <= start_q ? prev_base_q : prev_base_q + 12'(released_rows);
+          vs_rows_freed <= block_base_q + 12'(by0_q);
         end
         WAIT: begin
           if (vectors_ready && prev_ready) begin
@@ -166,7 +189,7 @@ module spf_outp_seq import spf_pkg::*; (
             dummy_pending_q <= 1'b0;
           end
           if (row_done) begin
-            cur_rows_freed <= cur_rows_freed + 12'd1;
+            rows_read_q <= rows_read_q + 12'd1;
             if (y_q == rows_q - 9'd1) begin
               state_q <= DRAIN;
             end else begin
@@ -197,18 +220,28 @@ module spf_outp_seq import spf_pkg::*; (
       y_q <= '0;
     end
     if (state_q == ROW) begin
-      fy_q <= fy;
-      upper_slot_q <= upper_mod3;
-      lower_slot_q <= (by1 == by0) ? upper_mod3 : ((upper_mod3 == 2'd2) ? 2'd0 : upper_mod3 + 2'd1);
+      uy_q <= uy;
+      last_input_row_q <= last_input_row;
+      released_rows_q <= released_rows;
       class_slot_q <= class_mod3;
-      vectors_needed_q <= block_base_q + 12'((fy == 6'd0) ? by0 : by1) + 12'd1;
-      prev_rows_needed_q <= prev_base_q + 12'(last_input_row) + 12'd1;
+    end
+    if (state_q == BLOCKS) begin
+      by0_q <= by0;
+      fy_q <= 6'(uy_q - {by0, 5'd0});
+      prev_rows_needed_q <= prev_base_q + 12'(last_input_row_q) + 12'd1;
+    end
+    if (state_q == NEEDS) begin
+      upper_slot_q <= upper_mod3;
+      lower_slot_q <= (by1 == by0_q) ? upper_mod3 : ((upper_mod3 == 2'd2) ? 2'd0 : upper_mod3 + 2'd1);
+      vectors_needed_q <= block_base_q + 12'(by_needed) + 12'd1;
     end
     if (emit && !dummy_pending_q) begin
       x_q <= x_q + 8'd1;
+      x_last_q <= x_q == 8'd254;
     end
     if (state_q == WAIT) begin
       x_q <= '0;
+      x_last_q <= 1'b0;
     end
     if (row_done) begin
       y_q <= y_q + 9'd1;
@@ -241,8 +274,24 @@ module spf_outp_seq import spf_pkg::*; (
       pixel_class_slot <= class_slot_q;
       pixel_first_row <= (y_q == 9'd0);
       pixel_last_row <= (y_q == rows_q - 9'd1);
-      cur_rd_bank <= cur_rows_freed[4];
-      cur_rd_addr <= {cur_rows_freed[3:0], x_q[7:3]};
+    end
+  end
+
+  // The read address loads only with its read, so that synthesis can't merge it with pixel_x, whose
+  // loads go to the far side of the output path.
+  always_ff @(posedge clk) begin
+    if (emit && !dummy_pending_q && (x_q[2:0] == 3'd0)) begin
+      cur_rd_bank <= rows_read_q[4];
+      cur_rd_addr <= {rows_read_q[3:0], x_q[7:3]};
+    end
+  end
+
+  // The freed count goes to the cur input at the far end of the block, so it leaves from its own flops.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cur_rows_freed <= '0;
+    end else begin
+      cur_rows_freed <= rows_read_q;
     end
   end
 

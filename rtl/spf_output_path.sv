@@ -2,6 +2,7 @@
 module spf_output_path import spf_pkg::*; (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic         scan_en,
 
   // FRAME QUEUE
@@ -30,6 +31,7 @@ module spf_output_path import spf_pkg::*; (
   output logic         cur_rd_bank,
   output logic [8:0]   cur_rd_addr,
   output logic [1:0]   prev_rd_valid,
+  output logic [1:0]   prev_rd_claim,
   output logic [8:0]   prev_rd_addr0,
   output logic [8:0]   prev_rd_addr1,
   input  logic [63:0]  cur0_rdata,
@@ -171,6 +173,7 @@ module spf_output_path import spf_pkg::*; (
     .credit_one         (credit_one),
     .credit_two         (credit_two),
     .prev_rd_valid      (prev_rd_valid),
+    .prev_rd_claim      (prev_rd_claim),
     .prev_rd_addr0      (prev_rd_addr0),
     .prev_rd_addr1      (prev_rd_addr1),
     .prev0_rdata        (prev0_rdata),
@@ -226,6 +229,7 @@ module spf_output_path import spf_pkg::*; (
   spf_out u_out (
     .clk            (clk),
     .reset          (reset),
+    .reset_next     (reset_next),
     .launch_beat    (launch_beat),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),

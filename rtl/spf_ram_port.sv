@@ -3,6 +3,7 @@ module spf_ram_port (
   input  logic        clk,
   input  logic        reset,
   input  logic        read_valid,
+  input  logic        read_claim,        // read_valid or a read that the requester cancelled late
   input  logic [8:0]  read_addr,
   input  logic        write_valid,
   input  logic [8:0]  write_addr,
@@ -19,7 +20,9 @@ module spf_ram_port (
   logic [8:0]  addr_q;
   logic [63:0] wdata_q;
 
-  assign write_ack = write_valid & ~read_valid;
+  // A write waits for any claimed read, even one that is cancelled, so that the grant does not wait for
+  // the cancel.
+  assign write_ack = write_valid & ~read_claim;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -27,7 +30,7 @@ module spf_ram_port (
       en_q <= 1'b0;
       we_q <= 1'b0;
     end else begin
-      en_q <= read_valid | write_valid;
+      en_q <= read_valid | write_ack;
       we_q <= write_ack;
     end
   end
@@ -41,8 +44,9 @@ module spf_ram_port (
     end
   end
 
+  // The data follow the pending write whether or not it wins, which keeps the grant off their enable.
   always_ff @(posedge clk) begin
-    if (write_ack) begin
+    if (write_valid) begin
       wdata_q <= write_data;
     end
   end
@@ -51,5 +55,12 @@ module spf_ram_port (
   assign ram_we    = we_q;
   assign ram_addr  = addr_q;
   assign ram_wdata = wdata_q;
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!reset && read_valid) begin
+      assert (read_claim) else $error("SRAM read without a claim");
+    end
+  end
 
 endmodule

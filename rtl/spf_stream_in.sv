@@ -4,6 +4,7 @@ module spf_stream_in import spf_pkg::*; #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_next,
   input  logic [31:0] s_tdata,
   input  logic        s_tvalid,
   output logic        s_tready,
@@ -26,16 +27,29 @@ module spf_stream_in import spf_pkg::*; #(
 
   localparam logic signed [ROW_BITS-1:0] SLOTS = (GROUP == GROUP_REF) ? 48 : 32;
 
-  // PORT
-  logic accept;
-  logic keep;                              // accepted beat goes on to the buffer
-  logic pop;
+  // PORT REGISTERS
+  logic        ready_q;
+  logic        taken_q;                    // the port registers hold an accepted beat
+  logic        port_valid_q;
+  logic [31:0] port_data_q;
+  logic        port_last_q;
+  logic        port_user_q;
 
-  assign accept = s_tvalid & s_tready;
+  always_ff @(posedge clk) begin
+    port_valid_q <= s_tvalid;
+    port_data_q  <= s_tdata;
+    port_last_q  <= s_tlast;
+    port_user_q  <= s_tuser;
+  end
 
-  // FRAME POSITION AT THE PORT
-  // The frame counters run at the port, so that a frame's first beat is taken only together with
-  // its descriptor. Ring positions only need the beat and the global row, which the write side keeps.
+  assign s_tready = ready_q;
+
+  // FRAME POSITION
+  // The frame counters follow the port registers, so that a frame's first beat is taken only together
+  // with its descriptor. Ring positions only need the beat and the global row, which the write side
+  // keeps.
+  logic       accept;
+  logic       keep;                        // accepted beat goes on to the FIFO
   logic       discard_q;                   // dropping beats until the first tuser after reset
   logic [5:0] port_beat_q;
   logic [8:0] port_row_q;
@@ -43,21 +57,24 @@ module spf_stream_in import spf_pkg::*; #(
   logic       discard_d;
   logic [5:0] port_beat_d;
   logic [8:0] port_row_d;
+  logic [8:0] port_rows_d;
   logic       at_start;
   logic       frame_end;
   logic       open;
   logic       frame_ready;
   frame_t     descriptor;
 
+  assign accept    = port_valid_q & taken_q;
   assign at_start  = (port_beat_q == 6'd0) && (port_row_q == 9'd0);
   assign frame_end = (port_beat_q == 6'd63) && (port_row_q == port_rows_q - 9'd1);
-  assign keep      = accept & (~discard_q | s_tuser);
+  assign keep      = accept & (~discard_q | port_user_q);
   assign open      = keep & at_start;
 
   always_comb begin
     discard_d   = discard_q;
     port_beat_d = port_beat_q;
     port_row_d  = port_row_q;
+    port_rows_d = open ? descriptor.rows : port_rows_q;
     if (keep) begin
       discard_d   = 1'b0;
       port_beat_d = port_beat_q + 6'd1;
@@ -79,16 +96,19 @@ module spf_stream_in import spf_pkg::*; #(
       discard_q   <= discard_d;
       port_beat_q <= port_beat_d;
       port_row_q  <= port_row_d;
-      if (open) begin
-        port_rows_q <= descriptor.rows;
-      end
+      port_rows_q <= port_rows_d;
     end
   end
 
   // DESCRIPTOR
   if (GROUP == GROUP_CUR) begin : g_descriptor
+    frame_t     settings_q;                // settings in the cycle of the beat's transfer
     logic       first_q;                   // no frame since reset
     logic [8:0] last_rows_q;
+
+    always_ff @(posedge clk) begin
+      settings_q <= frame;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -96,23 +116,42 @@ module spf_stream_in import spf_pkg::*; #(
         last_rows_q <= 9'd0;
       end else if (open) begin
         first_q     <= 1'b0;
-        last_rows_q <= frame.rows;
+        last_rows_q <= settings_q.rows;
       end
     end
 
-    assign descriptor.start    = first_q | (frame.rows != last_rows_q);
-    assign descriptor.track_en = frame.track_en;
-    assign descriptor.blend_en = frame.blend_en;
-    assign descriptor.rows     = frame.rows;
+    assign descriptor.start    = first_q | (settings_q.rows != last_rows_q);
+    assign descriptor.track_en = settings_q.track_en;
+    assign descriptor.blend_en = settings_q.blend_en;
+    assign descriptor.rows     = settings_q.rows;
     assign frame_ready         = frame_valid;
-    assign frame_next          = open;
+
+    // The push leaves from flops, because the frame queue sits far from the north pins.
+    logic   push_q;
+    frame_t pushed_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        push_q <= 1'b0;
+      end else begin
+        push_q <= open;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (open) begin
+        pushed_q <= descriptor;
+      end
+    end
+
+    assign frame_next = push_q;
+    assign frame_open = pushed_q;
   end else begin : g_descriptor
     assign descriptor  = frame;
     assign frame_ready = frame_valid & ~frame.start;
     assign frame_next  = open | (frame_valid & frame.start);
+    assign frame_open  = descriptor;
   end
-
-  assign frame_open = descriptor;
 
   // STREAM ERRORS
   logic row_length_q;
@@ -123,68 +162,92 @@ module spf_stream_in import spf_pkg::*; #(
       row_length_q  <= 1'b0;
       frame_start_q <= 1'b0;
     end else begin
-      row_length_q  <= keep & (s_tlast != (port_beat_q == 6'd63));
-      frame_start_q <= keep & (s_tuser != at_start);
+      row_length_q  <= keep & (port_last_q != (port_beat_q == 6'd63));
+      frame_start_q <= keep & (port_user_q != at_start);
     end
   end
 
   assign row_length_error  = row_length_q;
   assign frame_start_error = frame_start_q;
 
-  // EDGE BUFFER
-  logic [31:0] data_q [2];
+  // EDGE FIFO
+  logic [31:0] fifo_q [3];
   logic [1:0]  count_q;
   logic [1:0]  count_d;
-  logic        ready_q;
-  logic        first_d;                  // next port beat opens a frame
+  logic        pop;
   logic        head_valid;
   logic [31:0] head;
 
-  assign head       = data_q[0];
+  assign head       = fifo_q[0];
   assign head_valid = count_q != 2'd0;
   assign count_d    = count_q + {1'b0, keep} - {1'b0, pop};
-  assign first_d    = keep ? ~discard_q & frame_end : discard_q | at_start;
 
-  // The ready is set up a cycle ahead for the next port beat, with the port's valid only as a late
-  // select. A frame's first beat also needs a descriptor, which no beat accepted in this cycle can
-  // take, so frame_ready is safe to use here. Only the cur input has one at hand when a reset ends,
-  // so only its ready rises at once.
+  // The port data go into the first free entry whether or not the beat is kept, since an entry above
+  // the count is unused. This keeps the port's valid off the enables of the FIFO.
+  logic [1:0] tail;
+
+  assign tail = count_q - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (tail == 2'd0) begin
+      fifo_q[0] <= port_data_q;
+    end else if (pop) begin
+      fifo_q[0] <= fifo_q[1];
+    end
+    if (tail == 2'd1) begin
+      fifo_q[1] <= port_data_q;
+    end else if (pop) begin
+      fifo_q[1] <= fifo_q[2];
+    end
+    if (tail == 2'd2) begin
+      fifo_q[2] <= port_data_q;
+    end
+  end
+
+  // READY
+  // The ready is decided a cycle ahead, and a beat taken while it is high reaches the FIFO two edges
+  // later. The FIFO therefore keeps room for that beat and for one that may already sit in the port
+  // registers. A beat that may open a frame is taken only when its descriptor is at hand.
+  // The position flags are formed for both outcomes of keep, which then only selects.
+  logic end_next;                          // the beat after this one closes the frame
+  logic first_alone;                       // next beat opens a frame if none is in the port registers
+  logic first_behind;                      // likewise behind a beat in the port registers
+  logic ready_alone;
+  logic ready_behind;
+
+  assign end_next     = (port_beat_q == 6'd62) && (port_row_q == port_rows_q - 9'd1);
+  assign first_alone  = keep ? frame_end : discard_q | at_start;
+  assign first_behind = keep ? end_next : discard_q | frame_end;
+  assign ready_alone  = (count_d != 2'd3) & (~first_alone | frame_ready);
+  assign ready_behind = (count_d <= 2'd1) & (~first_behind | frame_ready);
+
+  // The ready clears at the edge at which the reset begins, and only the cur input has a descriptor
+  // at hand when the reset ends.
   always_ff @(posedge clk) begin
     if (reset) begin
       count_q <= 2'd0;
-      ready_q <= GROUP == GROUP_CUR;
+      taken_q <= 1'b0;
+      ready_q <= ~reset_next & (GROUP == GROUP_CUR);
     end else begin
       count_q <= count_d;
-      ready_q <= (count_d != 2'd2) & (~first_d | frame_ready);
-    end
-  end
-
-  assign s_tready = ready_q & ~reset;
-
-  always_ff @(posedge clk) begin
-    if (pop && count_q == 2'd2) begin
-      data_q[0] <= data_q[1];
-    end else if (keep && (pop || count_q == 2'd0)) begin
-      data_q[0] <= s_tdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep && count_q == 2'd1 && !pop) begin
-      data_q[1] <= s_tdata;
+      taken_q <= ready_q;
+      ready_q <= ~reset_next & ready_alone & (~ready_q | ready_behind);
     end
   end
 
   // RING POSITION
+  // A word waits for the write register to be empty at the start of the cycle, so that the SRAM grant
+  // reaches no more than the write register and the row count.
   logic [5:0]          beat_q;
   logic [ROW_BITS-1:0] global_q;
   logic [1:0]          band_q;             // band count mod 3, ref only
   logic                row_end;
   logic                word_free;
   logic                slot_ok;
+  logic                wr_valid_q;
 
   assign row_end   = beat_q == 6'd63;
-  assign word_free = ~beat_q[0] | ~wr_valid | wr_ack;
+  assign word_free = ~beat_q[0] | ~wr_valid_q;
   assign pop       = head_valid & slot_ok & word_free;
 
   always_ff @(posedge clk) begin
@@ -226,7 +289,6 @@ module spf_stream_in import spf_pkg::*; #(
 
   // WORD ASSEMBLY
   logic [31:0] low_q;
-  logic        wr_valid_q;
   logic        wr_last_q;                  // last word of a row
   logic [1:0]  wr_bank_q;
   logic [8:0]  wr_addr_q;
@@ -276,16 +338,32 @@ module spf_stream_in import spf_pkg::*; #(
   assign wr_data  = wr_data_q;
 
   // ROWS WRITTEN
+  // A row is counted in the cycle after its last word is granted.
+  logic                row_written_q;
   logic [ROW_BITS-1:0] rows_in_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rows_in_q <= '0;
-    end else if (wr_ack && wr_last_q) begin
-      rows_in_q <= rows_in_q + 1'b1;
+      row_written_q <= 1'b0;
+      rows_in_q     <= '0;
+    end else begin
+      row_written_q <= wr_ack & wr_last_q;
+      if (row_written_q) begin
+        rows_in_q <= rows_in_q + 1'b1;
+      end
     end
   end
 
   assign rows_in = rows_in_q;
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!reset && open) begin
+      assert (frame_ready) else $error("frame opened without a descriptor");
+    end
+    if (!reset && keep) begin
+      assert (count_q != 2'd3 || pop) else $error("stream input FIFO overflow");
+    end
+  end
 
 endmodule

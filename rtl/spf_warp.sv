@@ -31,6 +31,7 @@ module spf_warp (
 
   // PREV READS
   output logic [1:0]  prev_rd_valid,
+  output logic [1:0]  prev_rd_claim,
   output logic [8:0]  prev_rd_addr0,
   output logic [8:0]  prev_rd_addr1,
   input  logic [63:0] prev0_rdata,
@@ -144,6 +145,7 @@ module spf_warp (
     .credit_one         (credit_one),
     .credit_two         (credit_two),
     .prev_rd_valid      (prev_rd_valid),
+    .prev_rd_claim      (prev_rd_claim),
     .prev_rd_addr0      (prev_rd_addr0),
     .prev_rd_addr1      (prev_rd_addr1),
     .prev0_rdata        (prev0_rdata),

@@ -30,6 +30,7 @@ module spf_warp_queue (
 
   // PREV READS
   output logic [1:0]  prev_rd_valid,
+  output logic [1:0]  prev_rd_claim,     // a read is wanted, before a restart cancels it
   output logic [8:0]  prev_rd_addr0,
   output logic [8:0]  prev_rd_addr1,
   input  logic [63:0] prev0_rdata,
@@ -131,22 +132,24 @@ module spf_warp_queue (
 
   // ELIGIBLE SLOTS
   // A slot may request reads when its beat holds an output credit: the first unlaunched beat needs one
-  // credit, the beat behind it two.
-  logic signed [3:0] beat_position [SLOTS];
+  // credit, the beat behind it two. Beats enter whole and in order, so the first unlaunched beat holds
+  // the slots from remain_q to remain_q + 3 and the next beat those above. The slots' pixel positions
+  // are not needed, which keeps the wide x_q fanout off the read and age logic.
+  logic [3:0] first_slot;
   logic front [ELIGIBLE];
+  logic behind [ELIGIBLE];
   logic eligible [ELIGIBLE];
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_position
-    assign beat_position[slot] = 4'(slot) - 4'({2'b0, x_q[slot][1:0]});
-  end
+  assign first_slot = {2'b0, remain_q};
 
   always_comb begin
     for (int slot = 0; slot < ELIGIBLE; slot++) begin
-      front[slot] = (beat_position[slot] == $signed({2'b0, remain_q}));
+      front[slot] = (4'(slot) >= first_slot) && (4'(slot) <= first_slot + 4'd3);
+      behind[slot] = (4'(slot) >= first_slot + 4'd4);
       if (front[slot]) begin
         eligible[slot] = valid_q[slot] && credit_one;
       end else begin
-        eligible[slot] = valid_q[slot] && (beat_position[slot] > $signed({2'b0, remain_q})) && credit_two;
+        eligible[slot] = valid_q[slot] && behind[slot] && credit_two;
       end
     end
   end
@@ -201,15 +204,16 @@ module spf_warp_queue (
   assign read_valid[0] = request[0] && !restart;
   assign read_valid[1] = request[1] && !restart;
   assign prev_rd_valid = {read_valid[1], read_valid[0]};
+  assign prev_rd_claim = {request[1], request[0]};
   assign prev_rd_addr0 = request_tag[0];
   assign prev_rd_addr1 = request_tag[1];
 
   // OPERAND UPDATE
   // An operand is stale when its beat can no longer launch within the age limit: the first unlaunched
   // beat launches at the earliest once the launching beat is out (next cycle if none is), a beat
-  // further back at its queue position, one cycle later when nothing launches now. A stale operand in the first unlaunched beat restarts all reads
-  // of that beat, so that they are made again in pixel order. Stale operands further back are dropped
-  // one by one.
+  // further back at its queue position, one cycle later when nothing launches now. A stale operand in
+  // the first unlaunched beat restarts all reads of that beat, so that they are made again in pixel
+  // order. Stale operands further back are dropped one by one.
   logic [2:0]  age_new  [ELIGIBLE][2][2];
   logic [7:0]  data_new [ELIGIBLE][2][2];
   logic [63:0] word_in  [2];
@@ -230,8 +234,8 @@ module spf_warp_queue (
           if (front[slot]) begin
             stale[slot][sram][side] = (age_q[slot][sram][side] != 3'd0) && ({1'b0, age_q[slot][sram][side]} + front_wait > 4'd6);
           end else begin
-            stale[slot][sram][side] = (beat_position[slot] > $signed({2'b0, remain_q})) && (age_q[slot][sram][side] != 3'd0)
-                                    && ({1'b0, age_q[slot][sram][side]} + 4'(beat_position[slot]) > (launch ? 4'd6 : 4'd5));
+            stale[slot][sram][side] = behind[slot] && (age_q[slot][sram][side] != 3'd0)
+                                    && ({1'b0, age_q[slot][sram][side]} + first_slot + 4'd4 > (launch ? 4'd6 : 4'd5));
           end
           if (front[slot] && stale[slot][sram][side]) begin
             front_stale = 1'b1;
@@ -270,16 +274,27 @@ module spf_warp_queue (
   end
 
   // SHIFT AND ENTRY
+  // The entry slot is decoded for both outcomes of the launch, which then only selects, because the
+  // launch is the latest signal of the queue and moves every slot.
   logic       enter;
-  logic [3:0] entry_slot;
+  logic       entry_hold [SLOTS];        // slot of the entering sample when nothing launches
+  logic       entry_shift [SLOTS];       // likewise when a pixel launches
+  logic [3:0] count_next;
+  logic       room_q;
 
-  assign room = (count_q != 4'd8);
+  assign room = room_q;
   assign enter = sample_valid && room;
-  assign entry_slot = count_q - 4'(launch);
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      entry_hold[slot] = enter && (count_q == 4'(slot));
+      entry_shift[slot] = enter && (count_q == 4'(slot + 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (enter && (entry_slot == 4'(slot))) begin
+      if (launch ? entry_shift[slot] : entry_hold[slot]) begin
         x_q[slot] <= sample_x;
         row_start_q[slot] <= sample_row_start;
         row_end_q[slot] <= sample_row_end;
@@ -318,19 +333,26 @@ module spf_warp_queue (
     end
   end
 
+  // An entering sample starts with age 0, which makes its data a don't care, so the data follow the
+  // launch alone.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ELIGIBLE; slot++) begin
       for (int sram = 0; sram < 2; sram++) begin
         for (int side = 0; side < 2; side++) begin
-          if (enter && (entry_slot == 4'(slot))) begin
+          if (launch) begin
+            if (entry_shift[slot] || (slot == ELIGIBLE - 1)) begin
+              age_q[slot][sram][side] <= 3'd0;
+            end else begin
+              age_q[slot][sram][side] <= age_new[slot + 1][sram][side];
+            end
+          end else if (entry_hold[slot]) begin
             age_q[slot][sram][side] <= 3'd0;
-          end else if (launch && (slot == ELIGIBLE - 1)) begin
-            age_q[slot][sram][side] <= 3'd0;
-          end else if (launch) begin
-            age_q[slot][sram][side] <= age_new[slot + 1][sram][side];
-            data_q[slot][sram][side] <= data_new[slot + 1][sram][side];
           end else begin
             age_q[slot][sram][side] <= age_new[slot][sram][side];
+          end
+          if (launch && (slot < ELIGIBLE - 1)) begin
+            data_q[slot][sram][side] <= data_new[slot + 1][sram][side];
+          end else begin
             data_q[slot][sram][side] <= data_new[slot][sram][side];
           end
         end
@@ -339,18 +361,24 @@ module spf_warp_queue (
   end
 
   // OCCUPANCY
+  // The room flag is kept in a flop, because it holds the whole field pipeline.
+  assign count_next = count_q - 4'(launch) + 4'(enter);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count_q <= '0;
+      room_q <= 1'b1;
       remain_q <= '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         valid_q[slot] <= 1'b0;
       end
     end else begin
-      count_q <= count_q - 4'(launch) + 4'(enter);
+      count_q <= count_next;
+      room_q <= (count_next != 4'd8);
       remain_q <= remain_next;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        valid_q[slot] <= (4'(slot) < count_q - 4'(launch) + 4'(enter));
+        valid_q[slot] <= launch ? (4'(slot + 1) < count_q + 4'(enter))
+                                : (4'(slot) < count_q + 4'(enter));
       end
     end
   end
@@ -379,7 +407,7 @@ module spf_warp_queue (
   assign launch_last_row = last_q[0];
 
   assign busy = (count_q != 4'd0);
-  assign active_next = (count_q - 4'(launch) + 4'(enter) != 4'd0);
+  assign active_next = (count_next != 4'd0);
 
   // LATENCY CHECKS
   // The beat leaves the output register 7 cycles after its first pixel launches, and a read is at the
@@ -396,8 +424,11 @@ module spf_warp_queue (
         end
       end
     end
-    if (!reset && (remain_q == 2'd0) && valid_q[0]) begin
-      assert (x_q[0][1:0] == 2'd0) else $error("warp queue head is not the first pixel of a beat");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!reset && valid_q[slot] && (4'(slot) >= first_slot)) begin
+        assert (x_q[slot][1:0] == 2'(4'(slot) - first_slot))
+          else $error("warp queue beats are not whole and in order");
+      end
     end
   end
 
