@@ -18,12 +18,19 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan.tcl flow/pdn.tcl \
 	flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/slices.tcl flow/scan_chains.tcl flow/pins.tcl flow/place.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+GRT_INPUTS = flow/pre_grt.tcl
 
-.PHONY: synth floorplan place early check-floorplan check-flow FORCE
+.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its stage's inputs changes, so a stage reruns on a
@@ -38,6 +45,8 @@ endef
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) RTL_FILES=$(RTL_FILES)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),DIE_AREA=$(DIE_AREA) CORE_AREA=$(CORE_AREA)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),))
+$(eval $(call content_stamp,grt,$(GRT_INPUTS),))
 
 # STAGES
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -50,6 +59,26 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
 	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.sha
+	$(ORFS) do-grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+$(STAMPS)/gds.done: $(STAMPS)/final.done
+	$(ORFS) do-gds
 	touch $@
 
 # CHECKS

@@ -13,8 +13,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Functional operation holds scan shift and the test bypasses off.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Functional operation holds the test bypasses off.
+set_case_analysis 0 [get_ports test_mode]
+# Sign-off holds scan shift off too. The flow leaves scan_en free, so that repair buffers its fanout
+# and repairs hold on the shift paths, which run from flop to flop as in functional operation.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # SRAM CLOCK
 # The SRAM inputs need up to 1.05 ns of hold at the slow corner against a flop's 0.35 ns clock-to-Q,
@@ -59,6 +64,11 @@ set_input_delay {*}$clk_outside -max 4.35 [get_ports {scan_in[0] scan_in[1] scan
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$clk_outside -max 4.35 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# In the flow scan_en counts from the clock edge, so that its buffer tree fits in one cycle.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$clk_outside -max 0.0 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+}
 set_input_delay {*}$axil_outside -max 8.7 [get_ports {scan_in[7]}]
 set_input_delay {*}$axil_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axil_outside -max 8.7 [get_ports {scan_out[7]}]

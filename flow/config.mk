@@ -41,11 +41,13 @@ export MAKE_TRACKS = $(SPF_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(SPF_ROOT)/flow/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(SPF_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SPF_ROOT)/flow/macros.tcl
-export POST_FLOORPLAN_TCL = $(SPF_ROOT)/flow/scan.tcl
+export POST_FLOORPLAN_TCL = $(SPF_ROOT)/flow/post_floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
 export PDN_TCL = $(SPF_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SPF_ROOT)/flow/slices.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SPF_ROOT)/flow/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(SPF_ROOT)/flow/pins.tcl
 export POST_RESIZE_TCL = $(SPF_ROOT)/flow/place.tcl
 export PLACE_DENSITY = 0.62
@@ -56,3 +58,18 @@ export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves, and buffers 400 um apart carry the root across
+# the long die with few stages.
+export PRE_CTS_TCL = $(SPF_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(SPF_ROOT)/flow/post_cts.tcl
+export SPF_SDC_FILE = $(SDC_FILE)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 400
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(SPF_ROOT)/flow/pre_grt.tcl

@@ -1,15 +1,22 @@
 Runs
 ====
 
-Each row is one run of the flow through global placement at ``LANES`` = 17, on 8 threads. Timing
-is read from the placed database at slow_1p08V_125C with ideal clocks, 5% OCV and the uncertainty of
-the constraints, and hold at fast_1p32V_m40C. Overflow is the global placer's estimate of
-overflowed routing tiles, since no run was routed. Area is that of the standard cells, without the
-SRAMs.
+Each row is one run of the flow at ``LANES`` = 17 unless its name gives another count. Placed
+databases are timed at slow_1p08V_125C with ideal clocks, 5% OCV and the uncertainty of the
+constraints, and hold at fast_1p32V_m40C. After the clock tree the clocks are propagated and both
+corners are timed, and at global route with the router's parasitics. Overflow is the global placer's
+estimate of overflowed routing tiles for a placed run and the global router's count after that.
+Area is that of the standard cells, without the SRAMs.
 
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 run                               stage    WNS ns    TNS ns    hold ns  overflow  DRC   area um2      cells   commit
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 first placement                   placed   -1.68     -3.43     0.09     not read  n/a   1,140,554     75,071  uncommitted
 second placement                  placed   -0.57     -18.32    0.09     23.9%     n/a   1,144,968     75,407  uncommitted
+third placement                   placed   +0.15     0.00      0.09     23.8%     n/a   1,175,209     77,227  2cdfe8a
+ties and scan chains              placed   0.00      0.00      0.09     14.5%     n/a   1,121,896     69,820  uncommitted
+clock tree                        cts      0.00      0.00      0.02     n/a       n/a   1,214,338     72,580  uncommitted
+first global route                grt      -0.02     -0.0      0.03     0         n/a   1,215,735     72,724  uncommitted
+second global route               grt      +0.01     0.00      0.03     0         n/a   1,216,700     72,725  uncommitted
+13 lanes                          placed   0.00      0.00      n/a      14.5%     n/a   1,016,939     63,185  uncommitted
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

@@ -221,17 +221,43 @@ if {$high_pins} {
   pass "signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], grid on {$supply_layers}"
 }
 
-# SCAN FLOPS
-# Every flop is a scan flop that shifts on scan_en. The chains are judged once they are stitched.
+# SCAN FLOPS AND CHAINS
+# Every flop is a scan flop that shifts on scan_en. Buffers that repair added are looked through, and a
+# clock is traced through buffers and clock gates to its port. Chains 0 to 6 hold the clk flops and
+# differ by one flop at most, chain 7 holds the axil_clk flops, and no chain ends on the first stage
+# of a reset synchronizer.
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return {}
+}
+
 set plain 0
 set loose 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
     incr plain
   } elseif {[string match sg13g2_sdf* $master]} {
-    set net [[$inst findITerm SCE] getNet]
-    if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+    lappend scan_flops $inst
+    if {[driver_of [[$inst findITerm SCE] getNet]] ne {port scan_en}} {
       incr loose
     }
   }
@@ -240,6 +266,60 @@ if {$plain || $loose} {
   fail "$plain flops without scan and $loose scan flops off scan_en"
 } else {
   pass "every flop is a scan flop on scan_en"
+}
+
+array set scan_source {}
+set first_stages {}
+foreach inst $scan_flops {
+  set scan_source($inst) [driver_of [[$inst findITerm SCD] getNet]]
+  if {[driver_of [[$inst findITerm D] getNet]] in {{port rst_n} {port axil_rst_n}}} {
+    lappend first_stages $inst
+  }
+}
+set chained 0
+set lengths {}
+set faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set link [driver_of [[$block findBTerm scan_out\[$chain\]] getNet]]
+  if {[lindex $link 0] ne "cell" || [lsearch -exact $first_stages [lindex $link 1]] >= 0} {
+    lappend faults "scan_out\[$chain\] is not driven by a flop that may end a chain"
+  }
+  set wanted [expr {$chain == 7 ? "axil_clk" : "clk"}]
+  set length 0
+  while {[lindex $link 0] eq "cell"} {
+    set inst [lindex $link 1]
+    if {![info exists scan_source($inst)] || [info exists seen($inst)]} {
+      lappend faults "chain $chain runs into [$inst getName], which is no scan flop or is chained twice"
+      break
+    }
+    set seen($inst) $chain
+    if {[driver_of [[$inst findITerm CLK] getNet]] ne [list port $wanted]} {
+      lappend faults "chain $chain holds [$inst getName], which is not clocked by $wanted"
+    }
+    incr length
+    set link $scan_source($inst)
+  }
+  if {$link ne [list port scan_in\[$chain\]]} {
+    set from [expr {[lindex $link 0] eq "cell" ? [[lindex $link 1] getName] : [lindex $link 1]}]
+    lappend faults "chain $chain starts from $from, not from scan_in\[$chain\]"
+  }
+  incr chained $length
+  lappend lengths $length
+}
+set clk_lengths [lsort -integer [lrange $lengths 0 6]]
+if {[lindex $clk_lengths end] - [lindex $clk_lengths 0] > 1} {
+  lappend faults "chains 0 to 6 hold {[lrange $lengths 0 6]} flops, more than one apart"
+}
+if {$chained != [llength $scan_flops]} {
+  lappend faults "the chains hold $chained of [llength $scan_flops] scan flops"
+}
+if {[llength $faults]} {
+  foreach fault [lrange $faults 0 4] {
+    puts "  $fault"
+  }
+  fail "[llength $faults] faults in the scan chains"
+} else {
+  pass "8 scan chains of {$lengths} flops hold every scan flop"
 }
 
 # SLICE SITES
