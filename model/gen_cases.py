@@ -122,7 +122,7 @@ def block_copy(ref, vectors, rng, noise=2.0):
     return frame
 
 
-def feasible(vector, bx, by, blocks_y, reach_x=8):
+def feasible(vector, bx, by, blocks_y, reach_x=(model.DEFAULT_LANES - 1) // 2):
     dx, dy = vector
     dx = max(min(dx, reach_x), -reach_x)
     if bx == 0:
@@ -245,12 +245,16 @@ def case_workload():
     return session, check
 
 
+# The widest lateral vector that the default lanes can track.
+LATERAL = (model.DEFAULT_LANES - 1) // 2
+
+
 def alternating(blocks_y, phase):
     target = np.zeros((blocks_y, 16, 2), dtype=np.int64)
     for by in range(blocks_y):
         for bx in range(16):
             sign = 1 if (bx + by + phase) % 2 == 0 else -1
-            target[by, bx] = feasible((8 * sign, 8 * sign), bx, by, blocks_y)
+            target[by, bx] = feasible((LATERAL * sign, 8 * sign), bx, by, blocks_y)
     return target
 
 
@@ -369,7 +373,7 @@ def case_negcorr():
         magnitude = 2 * model.lg_array(np.abs(cov[block])) - model.lg_array(var_c[1, 5]) - model.lg_array(var_r[block])
         magnitude = np.where(sums["outside"][block] | (var_r[block] == 0), -4096, magnitude)
         iy, ix = np.unravel_index(np.argmax(magnitude), magnitude.shape)
-        require((ix - 8, iy - 8) == negative and cov[block][iy, ix] < 0,
+        require((ix - LATERAL, iy - 8) == negative and cov[block][iy, ix] < 0,
                 "negcorr: the magnitude peak is not the negative offset")
     return session, check
 
@@ -494,12 +498,40 @@ def case_prevlag():
     return session, check
 
 
-def case_reset(seed, count):
+def case_reset(seed, count, rows=16):
     def build():
         rng = np.random.default_rng(seed)
-        scene = SpeckleScene(rng, 16)
-        return dma_session(moving_frames(scene, count), [setting(16)] * count, plausible_table()), None
+        scene = SpeckleScene(rng, rows)
+        session = dma_session(moving_frames(scene, count), [setting(rows)] * count, plausible_table())
+        if rows == 16:
+            return session, None
+
+        # A ref input that keeps its ring position across a reset must give wrong vectors here.
+        def check(result):
+            for number, frame in enumerate(result["frames"][1:], 1):
+                moving = np.mean(np.any(frame["field"][..., :2] != 0, axis=-1))
+                require(moving >= 0.5, f"reset frame {number}: only {moving:.2f} of the blocks move")
+                require(np.any(frame["field"][..., 1] != 0), f"reset frame {number}: no block with dy other than 0")
+        return session, check
     return build
+
+
+def case_reflag():
+    # The ref stream lags four frames behind cur while tracking is off, and catches up before the last
+    # frame, which is tracked. Frames 2 to 6 are the first 16 rows of the scene.
+    rng = np.random.default_rng(1717)
+    scene = SpeckleScene(rng, 32)
+    frames = moving_frames(scene, 7)
+    heights = [32, 32, 16, 16, 16, 16, 16]
+    frames = [frame[:rows] for frame, rows in zip(frames, heights)]
+    words = [setting(rows, track_en=number in (0, 6)) for number, rows in enumerate(heights)]
+    session = dma_session(frames, words, plausible_table())
+
+    def check(result):
+        starts = [frame["start"] for frame in result["frames"]]
+        require(starts == [True, False, True, False, False, False, False], f"reflag: start frames {starts}")
+        require(np.any(result["frames"][6]["field"][..., :2] != 0), "reflag: the tracked frame has no motion")
+    return session, check
 
 
 def lanes_target(blocks_y, rng, reach):
@@ -570,8 +602,10 @@ CASES = {
                                       ("prev", "tlast", 0, 11, 5)],
                                model.CUR_FRAME_START | model.REF_ROW_LENGTH | model.PREV_ROW_LENGTH),
     "prevlag": case_prevlag,
+    "reflag": case_reflag,
     "reset_a": case_reset(1111, 3),
-    "reset_b": case_reset(1212, 2),
+    "reset_b": case_reset(1212, 2, rows=32),
+    "reset_c": case_reset(1818, 3, rows=32),
     "lanes13": case_lanes(13, 1313),
     "lanes21": case_lanes(21, 2121),
 }

@@ -5,7 +5,7 @@ BLOCK = 16
 BLOCKS_X = WIDTH // BLOCK
 RANGE_Y = 8
 BEATS_PER_ROW = WIDTH // 4
-DEFAULT_LANES = 17
+DEFAULT_LANES = 13
 
 LG_TABLE = np.array([0, 1, 3, 4, 5, 7, 8, 9, 10, 11, 13, 14, 15, 16, 17, 18,
                      19, 20, 21, 22, 22, 23, 24, 25, 26, 27, 27, 28, 29, 30, 31, 31], dtype=np.int64)

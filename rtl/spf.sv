@@ -1,6 +1,6 @@
 // Speckle-tracking persistence filter, top level.
 module spf #(
-  parameter int LANES = 17
+  parameter int LANES = 13
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        clk,

@@ -1,6 +1,6 @@
 // Speckle tracker: block-row schedule, SRAM reads, window, lanes and normalizer.
 module spf_correlator import spf_pkg::*; #(
-  parameter int LANES = 17
+  parameter int LANES = 13
 ) (
   input  logic        clk,
   input  logic        reset,

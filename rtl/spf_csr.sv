@@ -1,6 +1,6 @@
 // AXI4-Lite register slave with the blend table.
 module spf_csr #(
-  parameter int LANES = 17
+  parameter int LANES = 13
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -1,6 +1,6 @@
 // Normalizer and peak search for the offsets of each pass.
 module spf_normalizer #(
-  parameter int LANES = 17
+  parameter int LANES = 13
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,6 +1,6 @@
 // Reference window: band mux, shadow of the next reference row and the tap shift register.
 module spf_window #(
-  parameter  int LANES = 17,
+  parameter  int LANES = 13,
   localparam int TAPS = 16 + LANES - 1,
   localparam int WORDS = (LANES > 17) ? 6 : 4
 ) (

@@ -14,9 +14,9 @@ run                               stage    WNS ns    TNS ns    hold ns  overflow
 first placement                   placed   -1.68     -3.43     0.09     not read  n/a   1,140,554     75,071  uncommitted
 second placement                  placed   -0.57     -18.32    0.09     23.9%     n/a   1,144,968     75,407  uncommitted
 third placement                   placed   +0.15     0.00      0.09     23.8%     n/a   1,175,209     77,227  2cdfe8a
-ties and scan chains              placed   0.00      0.00      0.09     14.5%     n/a   1,121,896     69,820  uncommitted
-clock tree                        cts      0.00      0.00      0.02     n/a       n/a   1,214,338     72,580  uncommitted
-first global route                grt      -0.02     -0.0      0.03     0         n/a   1,215,735     72,724  uncommitted
-second global route               grt      +0.01     0.00      0.03     0         n/a   1,216,700     72,725  uncommitted
-13 lanes                          placed   0.00      0.00      n/a      14.5%     n/a   1,016,939     63,185  uncommitted
+ties and scan chains              placed   0.00      0.00      0.09     14.5%     n/a   1,121,896     69,820  788597e
+clock tree                        cts      0.00      0.00      0.02     n/a       n/a   1,214,338     72,580  788597e
+first global route                grt      -0.02     -0.0      0.03     0         n/a   1,215,735     72,724  788597e
+second global route               grt      +0.01     0.00      0.03     0         n/a   1,216,700     72,725  788597e
+13 lanes                          placed   0.00      0.00      n/a      14.5%     n/a   1,016,939     63,185  788597e
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

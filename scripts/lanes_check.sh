@@ -53,6 +53,9 @@ run_test() {
   echo "LANES $lanes $test: $summary"
 }
 
+default_lanes=$(sed -n 's/^  parameter int LANES = \([0-9]*\)$/\1/p' rtl/spf.sv)
+[[ $default_lanes =~ ^[0-9]+$ ]] || fail "LANES default not found in rtl/spf.sv"
+
 for lanes in "${lane_counts[@]}"; do
   dir=$work/lanes$lanes
   [[ $lanes =~ ^[0-9]+$ ]] || fail "LANES '$lanes' is not a number"
@@ -64,11 +67,11 @@ for lanes in "${lane_counts[@]}"; do
   # The top and the bench are copied with their LANES default changed, so that the bench's CONFIG
   # check expects the same count; a copy that did not change exactly one line is refused.
   mkdir -p "$dir" || fail "cannot create $dir"
-  sed "s/^\(  parameter int LANES = \)17$/\1$lanes/" rtl/spf.sv > "$dir/spf.sv"
-  [ "$(diff rtl/spf.sv "$dir/spf.sv" | grep -c '^>')" -eq 1 ] || [ "$lanes" -eq 17 ] \
+  sed "s/^\(  parameter int LANES = \)[0-9]*$/\1$lanes/" rtl/spf.sv > "$dir/spf.sv"
+  [ "$(diff rtl/spf.sv "$dir/spf.sv" | grep -c '^>')" -eq 1 ] || [ "$lanes" -eq "$default_lanes" ] \
     || fail "LANES default not found once in rtl/spf.sv"
-  sed "s/^\(  localparam int  LANES = \)17;/\1$lanes;/" tb/spf_tb.sv > "$dir/spf_tb.sv"
-  [ "$(diff tb/spf_tb.sv "$dir/spf_tb.sv" | grep -c '^>')" -eq 1 ] || [ "$lanes" -eq 17 ] \
+  sed "s/^\(  localparam int  LANES = \)[0-9]*;/\1$lanes;/" tb/spf_tb.sv > "$dir/spf_tb.sv"
+  [ "$(diff tb/spf_tb.sv "$dir/spf_tb.sv" | grep -c '^>')" -eq 1 ] || [ "$lanes" -eq "$default_lanes" ] \
     || fail "LANES localparam not found once in tb/spf_tb.sv"
   files=$(echo "$rtl" | sed "s|rtl/spf\.sv|$dir/spf.sv|")
 

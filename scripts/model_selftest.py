@@ -41,7 +41,7 @@ def test_score():
     cur[0:8, 0:16] = 2
     ref[0:6, 0:16] = 2
     ref[8:10, 0:16] = 2
-    sums = model.block_sums(cur, ref)
+    sums = model.block_sums(cur, ref, 17)
     at_zero = (8, 8, 0, 0)
     got = tuple(int(sums[name][at_zero]) for name in ("s_r", "s_rr", "s_cr"))
     check("block sums", (int(sums["s_c"][0, 0]), int(sums["s_cc"][0, 0]), *got), (256, 512, 256, 512, 384))
@@ -66,7 +66,7 @@ def test_peak():
     for trial in range(200):
         scores = rng.integers(-6, 2, (17, 17, 1, 1))
         skip = rng.random((17, 17, 1, 1)) < 0.3
-        dx, dy, best, found = model.peak_search(scores, skip)
+        dx, dy, best, found = model.peak_search(scores, skip, 17)
         candidates = [(ix - half, iy - 8, int(scores[iy, ix, 0, 0]), bool(skip[iy, ix, 0, 0]))
                       for iy in range(17) for ix in range(17)]
         serial = model.peak_search_serial(candidates)
@@ -78,7 +78,7 @@ def test_peak():
     scores[8 - 1, 8 + 2] = -5
     scores[8 + 1, 8 - 2] = -5
     scores[8, 8 + 3] = -5
-    dx, dy, _, _ = model.peak_search(scores, skip)
+    dx, dy, _, _ = model.peak_search(scores, skip, 17)
     check("tie order", (int(dx[0, 0]), int(dy[0, 0])), (2, -1))
 
 

@@ -4,10 +4,12 @@ module spf_tb;
 
   localparam int  DEPTH = 1 << 17;        // beats per stream
   localparam int  MAX_FRAMES = 256;
-  localparam int  LANES = 17;
+  localparam int  LANES = 13;
   localparam real DRIVE_NS = 0.2;         // bench pins change this long after the edge
   localparam int  REPORT_LIMIT = 8;
   localparam int  ROW_CYCLES = 265;       // output of a worst-field row, row start included
+  localparam int  CUT_BEAT = 26 * 64 + 17; // ref beat of the last ref frame at which reset_clk cuts a session
+  localparam int  LAG_FRAME = 5;          // reflag: first cur frame offered while ref lags
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_FRAME_ROWS = 8'h04;
@@ -115,12 +117,17 @@ module spf_tb;
   int          released_frames;
   int          cur_limit;
   int          ref_limit;
+  int          cur_source_limit;
+  int          ref_source_limit;
+  int          cur_hold_at;               // the cur source stops before this beat while it is held
+  logic        ref_held;                  // the ref source sends nothing
+  logic        ref_lagging;
   int          prev_limit;
   int          prev_source_limit;
   logic        prev_paced;
   int          hook_frame;
   logic        abort_armed;
-  int          abort_at;
+  int          abort_at;                  // ref beat at which rst_n is asserted
   logic        abort;
   logic [1:0]  shadow_ctrl;
   int          shadow_rows;
@@ -229,11 +236,13 @@ module spf_tb;
 
   // STREAM SOURCES
   assign cur_limit = released_frames < frame_total ? cur_frame_base[released_frames] : DEPTH;
+  assign cur_source_limit = cur_limit < cur_hold_at ? cur_limit : cur_hold_at;
+  assign ref_source_limit = ref_held ? 0 : ref_limit;
 
   spf_tb_source #(.DEPTH(DEPTH), .SALT(32'h6a09_e667)) u_cur_source (
     .clk          (clk),
     .restart      (source_restart),
-    .limit        (cur_limit),
+    .limit        (cur_source_limit),
     .idle_percent (idle_percent),
     .seed         (seed),
     .tdata        (cur_tdata),
@@ -248,7 +257,7 @@ module spf_tb;
   spf_tb_source #(.DEPTH(DEPTH), .SALT(32'hbb67_ae85)) u_ref_source (
     .clk          (clk),
     .restart      (source_restart),
-    .limit        (ref_limit),
+    .limit        (ref_source_limit),
     .idle_percent (idle_percent),
     .seed         (seed),
     .tdata        (ref_tdata),
@@ -343,11 +352,12 @@ module spf_tb;
   // RESET WINDOWS
   // A port is judged in reset at an edge when the pin was sampled low three and two edges
   // before it. That skips the edge at which the synchronized reset first clears the flops.
-  assign clk_quiet = !rst_samples[2] && !rst_samples[1];
+  // With test_mode high the synchronizer is bypassed, so the pin at the edge before counts.
+  assign clk_quiet = test_mode ? !rst_samples[0] : !rst_samples[2] && !rst_samples[1];
   assign clk_settling = !rst_n || rst_samples != 4'hF;
   assign axil_quiet = !axil_rst_samples[2] && !axil_rst_samples[1];
   assign axil_settling = !axil_rst_n || axil_rst_samples != 4'hF;
-  assign abort = abort_armed && out_index >= abort_at;
+  assign abort = abort_armed && ref_position >= abort_at;
 
   // OUTPUT SINK AND CLK PORT CHECKS
   function automatic void check_beat(input int index, input logic [33:0] beat);
@@ -703,6 +713,13 @@ module spf_tb;
     void'($value$plusargs("watchdog=%d", session_cycles));
     watchdog_cycles = cycle + session_cycles;
 
+    // Streams of the reflag DMA, released by release_lagging_streams
+    ref_lagging = name == "reflag";
+    ref_held = ref_lagging;
+    cur_hold_at = ref_lagging ? cur_frame_base[LAG_FRAME] - 1 : DEPTH;
+    if (ref_lagging && (frame_total <= LAG_FRAME || side_before[LAG_FRAME] != 3))
+      note_error($sformatf("case %s does not leave ref four frames behind at frame %0d", name, LAG_FRAME));
+
     if (frame_total == 0)
       note_error($sformatf("frames.hex of %s holds no frame", name));
     if (out_count != out_frame_base[frame_total])
@@ -993,12 +1010,15 @@ module spf_tb;
   endtask
 
   // Asserts rst_n, starts a fresh session of the named case while the clk domain is in reset, and
-  // presents its first beats and a CSR read in the first cycle after the reset ends.
-  task automatic clk_reset(input string name);
+  // presents its first beats and a CSR read in the first cycle after the reset ends. With bypass the
+  // reset is applied with test_mode high, which passes the pin straight to the domain's reset.
+  task automatic clk_reset(input string name, input logic bypass, input logic cut);
     @(posedge axil_clk);
     #(DRIVE_NS);
-    $display("rst_n asserted at cycle %0d, out beat %0d of %s", cycle, out_index, case_name);
+    $display("rst_n asserted at cycle %0d with test_mode %b, out beat %0d and ref beat %0d of %s", cycle,
+             bypass, out_index, ref_position, case_name);
     rst_n = 1'b0;
+    test_mode = bypass;
     repeat (3) @(posedge axil_clk);
 
     #(DRIVE_NS);
@@ -1006,6 +1026,8 @@ module spf_tb;
     source_restart = 1'b1;
     sink_restart = 1'b1;
     load_case(name);
+    if (cut)
+      cut_session();
     release_frames(0);
     @(posedge axil_clk);
     #(DRIVE_NS);
@@ -1026,7 +1048,43 @@ module spf_tb;
     fork
       csr_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT in the first cycle after rst_n");
       run_frames(1);
+      release_lagging_streams();
+      begin
+        repeat (8) @(posedge clk);
+        #(DRIVE_NS);
+        test_mode = 1'b0;
+      end
     join
+  endtask
+
+  // Arms rst_n for the ref beat CUT_BEAT of the session's last ref frame, which is mid-frame and, with
+  // three frames, after the first tracked frame has begun its output.
+  task automatic cut_session();
+    if (side_frames == 0)
+      note_error($sformatf("case %s has no ref frame to cut", case_name));
+    abort_at = ref_frame_base[side_frames - 1] + CUT_BEAT;
+    abort_armed = 1'b1;
+  endtask
+
+  // LAGGING REF STREAM
+  // The reflag DMA holds ref back until four frames wait for it, which tracking off allows. The cur
+  // source also pauses before the last beat of the fourth, so that the beat after it, the first of
+  // the next frame, is offered in the cycle after that beat while the four frames still wait.
+  task automatic release_lagging_streams();
+    if (!ref_lagging)
+      return;
+    wait (out_frames_done >= LAG_FRAME - 2 && cur_position >= cur_hold_at);
+    repeat (64) @(posedge clk);
+    #(DRIVE_NS);
+    if (ref_position != 0)
+      note_error($sformatf("reflag: %0d ref beats taken while ref was held", ref_position));
+    cur_hold_at = DEPTH;
+    wait (cur_position > cur_frame_base[LAG_FRAME] - 1);
+    repeat (256) @(posedge clk);
+    #(DRIVE_NS);
+    ref_held = 1'b0;
+    $display("reflag: ref released at cycle %0d with cur at beat %0d of frame %0d", cycle,
+             cur_position - cur_frame_base[LAG_FRAME], LAG_FRAME);
   endtask
 
   // END OF A SESSION
@@ -1106,6 +1164,9 @@ module spf_tb;
     released_frames = 0;
     ref_limit = DEPTH;
     prev_limit = DEPTH;
+    cur_hold_at = DEPTH;
+    ref_held = 1'b0;
+    ref_lagging = 1'b0;
     abort_armed = 1'b0;
     abort_at = 0;
     expect_b = 1'b0;
@@ -1142,9 +1203,10 @@ module spf_tb;
         idle_percent = 25;
         stall_percent = 10;
       end
-      "reset_clk": session_cases = '{"reset_a", "reset_b"};
+      "reset_clk": session_cases = '{"reset_b", "reset_c", "reset_b"};
       "reset_axil", "csr": session_cases = '{"reset_a"};
-      "heights", "enables": session_cases = '{test_name};
+      "heights": session_cases = '{test_name};
+      "enables": session_cases = '{"enables", "reflag"};
       "malformed": session_cases = '{"malformed", "markers_a", "markers_b"};
       "single_gap": begin
         session_cases = '{"single", "gap"};
@@ -1180,19 +1242,24 @@ module spf_tb;
     repeat (3) @(posedge axil_clk);
     write_table(1'b1);
 
+    // rst_n mid-frame of the ref input, once through the synchronizer and once bypassed in test mode
     if (test_name == "reset_clk") begin
-      abort_at = out_frame_base[1] + frame_rows[1] * 32;
-      abort_armed = 1'b1;
+      cut_session();
       run_frames(0);
       wait (abort);
-      clk_reset(session_cases[1]);
+      clk_reset(session_cases[1], 1'b0, 1'b1);
+      wait (abort);
+      clk_reset(session_cases[2], 1'b1, 1'b0);
       finish_session();
     end else begin
-      run_frames(0);
+      fork
+        run_frames(0);
+        release_lagging_streams();
+      join
       finish_session();
       hook_frame = -1;
       for (int index = 1; index < session_cases.size(); index++) begin
-        clk_reset(session_cases[index]);
+        clk_reset(session_cases[index], 1'b0, 1'b0);
         finish_session();
       end
     end
