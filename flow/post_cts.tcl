@@ -1,6 +1,6 @@
+# PROPAGATED CLOCKS
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-# PROPAGATED CLOCKS
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
