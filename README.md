@@ -8,7 +8,7 @@ from a table by score and echo level. It is one flat block in IHP SG13G2 at 115 
 
 ![placed design](runs/placed.png)
 
-The picture is the placed block at the slow corner run of `runs/second_placement.rst`: the four SRAMs of
+The picture is the placed block of `runs/second_placement.rst` (LANES = 17): the four SRAMs of
 the north row (prev0, prev1, cur0, cur1), the three of the south row (ref0 to ref2), and the bit-sliced
 lane registers in red.
 
@@ -16,18 +16,21 @@ lane registers in red.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| main clock at slow_1p08V_125C, placed, 5% OCV, 260 ps | WNS within 5% of 8.695 ns (-0.43 ns) | -0.57 ns | `runs/second_placement.rst` | 12eb503 |
-| cycles a block (`bench_block_cycles`, workload) | at most 4,500 | 4,422 | bench `+test=workload` | 4351876 |
-| cycles a block, worst field (`bench_max_block_cycles`) | at most 4,500 | 4,422 | bench `+test=worstfield` | 4351876 |
-| 384-row frame period | at most 1,728,000 cycles | 1,722,159 | `scripts/frame384.sh` | 4351876 |
+| main clock at slow_1p08V_125C, placed, 5% OCV, 260 ps | WNS within 5% of 8.695 ns (-0.43 ns) | 0.00 ns at LANES = 13, +0.01 ns at global route with 17 | `runs/lanes.rst`, `runs/global_route.rst` | 788597e |
+| hold at fast_1p32V_m40C after the clock tree | at least 0 | +0.03 ns at global route (LANES = 17) | `runs/global_route.rst` | 788597e |
+| global route overflow | none | 0 tiles (LANES = 17) | `runs/global_route.rst` | 788597e |
+| SRAM clock pins ahead of their drivers | about 0.8 ns | 0.62 to 0.81 ns | `runs/clock_tree.rst` | 788597e |
+| cycles a block (`bench_block_cycles`, workload) | at most 4,500 | 4,422 | bench `+test=workload` | d2d535c |
+| cycles a block, worst field (`bench_max_block_cycles`) | at most 4,500 | 4,422 | bench `+test=worstfield` | d2d535c |
+| 384-row frame period | at most 1,728,000 cycles | 1,722,159 (LANES = 17) | `scripts/frame384.sh` | 4351876 |
 | frames/s at 384 rows | at least 60 | 66.8 (from 1,722,159 cycles) | `scripts/frame384.sh` | 4351876 |
-| placed cells | about 33,000 | 75,407 at LANES = 17 | `runs/second_placement.rst` | 12eb503 |
-| die outline | 4:1, from 53% starting utilization | 4,037 x 1,009 um (estimate, not frozen) | `runs/second_placement.rst` | 12eb503 |
-| warp-blend latency | at most 12 cycles | 12 (assertion in every bench run) | bench, all runs | 4351876 |
-| coverage | 90% lines and branches | 100% lines, 99.05% branches | `make coverage` | 4351876 |
+| placed cells | about 33,000 | 63,185 at LANES = 13 (69,820 at 17) | `runs/lanes.rst` | 788597e |
+| die outline | 4:1, from 53% starting utilization | 3,977 x 994 um at LANES = 13 (estimate, not frozen) | `runs/lanes.rst` | 788597e |
+| warp-blend latency | at most 12 cycles | 12 (assertions in every bench run) | bench, all runs | d2d535c |
+| coverage | 90% lines and branches | 100% lines, 99.05% branches (LANES = 17) | `make coverage` | 4351876 |
 
-The sign-off itself (`make signoff`: routing, GDS and every check of `signoff run signoff/spf.toml`) has
-not been run yet. The block is flat, so its timing is flat: there is no partition whose budgets could
+The block is not signed off. Detailed routing, GDS and the full `signoff run signoff/spf.toml` have not
+been run yet, and there is no `make signoff` target yet. The flow stops at global route. The block is flat, so its timing is flat: there is no partition whose budgets could
 disagree with the top.
 
 ## Building and testing
