@@ -436,6 +436,10 @@ and the block row's share of the frame period must stay under 16 x 4,500 = 72,00
 and every other overhead of a step must end within 2,368 cycles. A frame of H rows then takes at most
 H/16 x 72,000 cycles, 1.728 M cycles at 384 rows, or 66.5 frames/s at 115 MHz.
 
+With ``LANES`` = 13 the lateral search is plus or minus 6 pixels, so the worst field that the tracker
+can return alternates between (+6, +8) and (-6, -8) on neighbouring blocks. That field is the
+worst-field run of the testbench.
+
 The testbench prints ``FIGURE block_cycles N``: the output frame period, from one output ``tuser`` beat
 to the next, divided by the number of blocks of the frame, measured with every input valid and
 ``out_tready`` high.
