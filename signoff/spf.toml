@@ -20,8 +20,16 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # PORTS NOT IN THE LIMITS
-# Clocks, resets and test pins in func, and every port in shift, where the tester drives the pins
+# Scan, clocks, resets and test pins in func, and every port in shift, where the tester drives the pins
 # with a quarter of the 40 ns period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
