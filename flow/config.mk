@@ -32,9 +32,13 @@ export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 1024
 
 # FLOORPLAN
+# The outline is frozen at RTL freeze. flow/floorplan.tcl sized it from the synthesized netlist at a
+# starting utilization of 53%, a 4:1 die and a 17.5 um core margin, and it stays fixed from here on.
 export CORE_MARGIN = 17.5
 export SPF_UTILIZATION = 53
 export SPF_ASPECT = 4.0
+export DIE_AREA = 0 0 3976.800 994.140
+export CORE_AREA = 17.760 18.900 3959.040 975.240
 export SPF_HALO = 20
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(SPF_ROOT)/flow/tracks.tcl
@@ -73,3 +77,8 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(SPF_ROOT)/flow/pre_grt.tcl
+
+# FILL
+# Decap cells among the fillers break the kit's rules once the routing is in place, so the fill after
+# detailed routing uses the plain fillers only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

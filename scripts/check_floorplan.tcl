@@ -71,6 +71,23 @@ if {abs($aspect / $wanted - 1.0) > 0.01} {
   pass [format "die %.2f x %.2f um, aspect %.3f" $width $height $aspect]
 }
 
+# FROZEN OUTLINE
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set frozen [setting $name]
+  set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set moved 0
+  foreach a $frozen b $found {
+    if {abs($a - $b) > 0.001} {
+      set moved 1
+    }
+  }
+  if {$moved} {
+    fail "[string tolower [lindex [split $name _] 0]] area $found, not the frozen $frozen"
+  } else {
+    pass "[string tolower [lindex [split $name _] 0]] area $found, as frozen"
+  }
+}
+
 # UTILIZATION
 # Cells, taps and SRAMs over the core, as at the start of placement. Port buffers and repair add up to
 # ten points by the end of placement.
