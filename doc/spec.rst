@@ -371,7 +371,9 @@ beats than it can store, and ``out_tready`` low only stops new beats from starti
 
 With every input valid and ``out_tready`` high, a row of the worst field (neighbouring blocks at
 (+8, +8) and (-8, -8)) is output in 267 cycles in the RTL, including the row start, within the 296
-cycles of the turn budget.
+cycles of the turn budget. A row's time is counted from its first output beat to the first beat of
+the next row. Counted from one row's last beat to the next row's last beat, a row of other fields
+can take 268 cycles (the workload's frame 2, row 24).
 
 Frame drain and first frame
 ---------------------------

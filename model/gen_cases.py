@@ -378,6 +378,31 @@ def case_negcorr():
     return session, check
 
 
+def case_faint():
+    # One grey level of texture over mid grey leaves var_r near 2^14 against 256 S_rr near 2^30, so an
+    # error of 64 in a lane's S_rr is as large as var_r itself. Each block row has every lateral offset
+    # among its vectors, so every lane holds a winning score.
+    rng = np.random.default_rng(1919)
+    rows = 32
+    first = 120 + (rng.random((rows, WIDTH)) < 0.5).astype(np.int64)
+    target = np.zeros((rows // 16, 16, 2), dtype=np.int64)
+    for bx in range(16):
+        dx = (bx + 5) % (2 * LATERAL + 1) - LATERAL
+        target[0, bx] = feasible((dx, (5 * bx) % 9), bx, 0, rows // 16)
+        target[1, bx] = feasible((-dx, -((7 * bx) % 9)), bx, 1, rows // 16)
+    frames = [first, block_copy(first, target, rng, noise=0)]
+    session = dma_session(frames, [setting(rows)] * 2, plausible_table())
+
+    def check(result):
+        field = result["frames"][1]["field"]
+        expect_vectors(field, target, label="faint")
+        for by in range(rows // 16):
+            lateral = sorted(set(field[by, :, 0].tolist()))
+            require(lateral == list(range(-LATERAL, LATERAL + 1)), f"faint: block row {by} tracks dx {lateral}")
+        _, _, var_c = model.normalize(model.block_sums(result["frames"][1]["cur"], first))
+        require(var_c.max() < 1 << 15, f"faint: var_c reaches {var_c.max()}")
+    return session, check
+
 def case_heights():
     rng = np.random.default_rng(606)
     scene = SpeckleScene(rng, 48)
@@ -589,6 +614,7 @@ CASES = {
     "still": case_still,
     "dyclamp": case_dyclamp,
     "negcorr": case_negcorr,
+    "faint": case_faint,
     "heights": case_heights,
     "single": case_single,
     "gap": case_gap,

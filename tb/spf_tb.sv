@@ -7,7 +7,7 @@ module spf_tb;
   localparam int  LANES = 13;
   localparam real DRIVE_NS = 0.2;         // bench pins change this long after the edge
   localparam int  REPORT_LIMIT = 8;
-  localparam int  ROW_CYCLES = 265;       // output of a worst-field row, row start included
+  localparam int  ROW_CYCLES = 267;       // output row of the worst field, row start included
   localparam int  CUT_BEAT = 26 * 64 + 17; // ref beat of the last ref frame at which reset_clk cuts a session
   localparam int  LAG_FRAME = 5;          // reflag: first cur frame offered while ref lags
 
@@ -155,8 +155,8 @@ module spf_tb;
   logic [31:0] sink_random;
   int          stall_left;
   int          stalled_cycles;            // cycles with out_tvalid high and out_tready low
-  longint      row_first_cycle;
-  int          row_span_max;              // first to last beat of a row
+  longint      row_start_cycle;           // first beat of the row before
+  int          row_period_max;
   logic [3:0]  rst_samples;
   logic [3:0]  axil_rst_samples;
   logic        clk_quiet;
@@ -383,6 +383,18 @@ module spf_tb;
     end
   endfunction
 
+  // Row 0 and row 8 of every band but the last wait for a block row to be tracked, so the row before
+  // them is not timed.
+  function automatic logic row_timed(input int next_index);
+    int frame;
+    int row;
+    frame = frame_of(next_index);
+    row = (next_index - out_frame_base[frame]) / 64;
+    if (stall_percent != 0 || idle_percent != 0 || prev_paced)
+      return 1'b0;
+    return row != 0 && !(row % 16 == 8 && row + 8 < frame_rows[frame]);
+  endfunction
+
   initial begin
     rst_samples = 4'hF;
     axil_rst_samples = 4'hF;
@@ -402,7 +414,7 @@ module spf_tb;
       out_stalled <= 1'b0;
       stall_left <= 0;
       stalled_cycles <= 0;
-      row_span_max <= 0;
+      row_period_max <= 0;
       sink_random <= seed ^ 32'h510e_527f | 32'h1;
     end else if (checking) begin
       if (out_stalled && !clk_settling) begin
@@ -414,15 +426,19 @@ module spf_tb;
       if (out_tvalid && out_tready && !clk_quiet) begin
         check_beat(out_index, {out_tuser, out_tlast, out_tdata});
 
-        // Row time, judged only while out_tready stays high
-        if (out_index % 64 == 0)
-          row_first_cycle <= cycle;
-        if (out_index % 64 == 63 && stall_percent == 0) begin
-          if (cycle - row_first_cycle > longint'(ROW_CYCLES))
-            note_error($sformatf("out_ row ending at beat %0d took %0d cycles from its first beat, more than %0d",
-                                 out_index, cycle - row_first_cycle, ROW_CYCLES));
-          if (int'(cycle - row_first_cycle) > row_span_max)
-            row_span_max <= int'(cycle - row_first_cycle);
+        // Row time
+        // A row is timed from its first beat to the first beat of the next row, which takes in one row
+        // start. The worst field sets the figure, so it holds for every row, except in runs with idle
+        // inputs, a paced prev stream or output stalls.
+        if (out_index % 64 == 0) begin
+          row_start_cycle <= cycle;
+          if (row_timed(out_index)) begin
+            if (cycle - row_start_cycle > longint'(ROW_CYCLES))
+              note_error($sformatf("out_ row before beat %0d took %0d cycles, first beat to first beat, more than %0d",
+                                   out_index, cycle - row_start_cycle, ROW_CYCLES));
+            if (int'(cycle - row_start_cycle) > row_period_max)
+              row_period_max <= int'(cycle - row_start_cycle);
+          end
         end
 
         if (out_tuser) begin
@@ -463,6 +479,29 @@ module spf_tb;
         note_error("csr_bvalid without an outstanding write");
       if (!axil_settling && csr_rvalid && !expect_r)
         note_error("csr_rvalid without an outstanding read");
+    end
+  end
+
+  // INPUT RATE
+  // The first paired frame of a session finds the ref and prev rings empty. Nothing reads the ref
+  // SRAMs before tracking starts, which needs ref rows up to 23, and nothing reads the prev SRAMs
+  // before the frame's output starts. So ref_ takes its first 24 rows and prev_ its first 32 at one
+  // beat a cycle, from the beat after the first.
+  function automatic int rate_beats(input int ring_rows);
+    int rows;
+    rows = side_frames > 0 ? frame_rows[side_frame_owner[0]] : 0;
+    return 64 * (rows < ring_rows ? rows : ring_rows);
+  endfunction
+
+  always @(posedge clk) begin
+    if (checking && !sink_restart && !clk_settling && idle_percent == 0 && gap_cycles == 0 && !ref_lagging
+        && !prev_paced) begin
+      if (ref_tvalid && !ref_tready && ref_position > ref_frame_base[0]
+          && ref_position < ref_frame_base[0] + rate_beats(24))
+        note_error($sformatf("ref_ held beat %0d of its first frame", ref_position - ref_frame_base[0]));
+      if (prev_tvalid && !prev_tready && prev_position > prev_frame_base[0]
+          && prev_position < prev_frame_base[0] + rate_beats(32))
+        note_error($sformatf("prev_ held beat %0d of its first frame", prev_position - prev_frame_base[0]));
     end
   end
 
@@ -1133,8 +1172,8 @@ module spf_tb;
         $display("FIGURE block_cycles %0d", block_cycles);
       end
     end
-    $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, longest row %0d cycles, %0d mismatches, %0d errors",
-             case_name, cycle, out_index, out_frames_done, stalled_cycles, row_span_max, mismatches, errors);
+    $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, longest row period %0d cycles, %0d mismatches, %0d errors",
+             case_name, cycle, out_index, out_frames_done, stalled_cycles, row_period_max, mismatches, errors);
   endtask
 
   // SCENARIO
@@ -1213,7 +1252,7 @@ module spf_tb;
         gap_cycles = 3000;
       end
       "still_dyclamp": session_cases = '{"still", "dyclamp"};
-      "negcorr_flat": session_cases = '{"negcorr"};
+      "negcorr_flat": session_cases = '{"negcorr", "faint"};
       default: begin
         $display("ERROR unknown run %s", test_name);
         stop_failed();
