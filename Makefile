@@ -95,8 +95,10 @@ FORCE:
 
 # PROJECT CHECKS
 SIGNOFF_J ?= 8
+PYTHON_EXE ?= python3
 
-.PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci
+.PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci check-final scan-shift \
+	clock-report layout-report own-checks signoff picture
 
 model-check:
 	python3 scripts/model_selftest.py
@@ -119,6 +121,49 @@ frame384:
 fourstate:
 	scripts/fourstate.sh
 
-# The test command of the README: function first, then the flow through global placement with its
-# own checks and the early sign-off run on the placed database.
-ci: model-check bench mutants fourstate place check-flow early check-floorplan
+# The test command of the README: function first, coverage included since the RTL freeze, then the
+# flow through global placement with its own checks and the early sign-off run on the placed database.
+ci: model-check bench mutants coverage fourstate place check-flow early check-floorplan
+
+# FINAL DATABASE CHECKS
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+check-final: $(STAMPS)/final.done
+	ODB=$(FINAL_ODB) CONFIG=flow/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# ODB names another stage's database, for example make scan-shift ODB=$(RESULTS)/3_place.odb.
+ODB ?= $(FINAL_ODB)
+
+scan-shift: $(STAMPS)/final.done
+	scripts/scan_shift.sh $(ODB)
+
+clock-report: $(STAMPS)/final.done
+	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl
+
+layout-report: $(STAMPS)/final.done
+	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
+
+# The routed block's picture in runs/, drawn from the GDS
+picture: $(STAMPS)/gds.done
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds runs/routed.png \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# SIGN-OFF
+# The full run rebuilds the layout to GDS, runs the sign-off command, then every own check, and fails
+# when any of them fails. Each own check runs even after an earlier one failed.
+OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384
+
+own-checks: $(STAMPS)/gds.done
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+signoff: $(STAMPS)/gds.done
+	@status=0; \
+	signoff run signoff/spf.toml -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -60,6 +60,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
+# Repair aims below the Liberty limits, since the extracted wires at the slow corner load the long
+# nets up to 40% more than the estimates that repair works from.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -73,7 +77,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off read 0.03 ns less hold at the SRAM inputs than the flow's estimate at the fast corner.
+export HOLD_SLACK_MARGIN = 0.08
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(SPF_ROOT)/flow/pre_grt.tcl

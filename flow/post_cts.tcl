@@ -4,6 +4,12 @@ set dbu [$block getDefUnits]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
+# CLOCK WIRES
+# The platform estimates clock wires at four times the resistance of the routed Metal3 to Metal5
+# wires, and the tree then reads 0.7 ns slower than extracted across the long die. The balancing and
+# the SRAM lead below take Metal4's values instead.
+set_wire_rc -clock -layer Metal4
+
 # The ideal lead that the SDC gave the SRAM clock pins before the tree would override their
 # propagated arrival, so it goes.
 foreach pin $::sram_clock_pins {

@@ -58,9 +58,9 @@ foreach tie $ties {
   dict for {scope loads} $groups {
     set loads [lsort -dictionary -index 0 $loads]
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-      set name tie_${kind}_$added
-      set cell [odb::dbInst_create $block $master $name]
-      set shared [odb::dbNet_create $block $name]
+      # A net may not share its cell's name, since Verilog and SPEF readers take the net for the cell.
+      set cell [odb::dbInst_create $block $master tie_${kind}_$added]
+      set shared [odb::dbNet_create $block tie_${kind}_net_$added]
       [$cell findITerm $pin] connect $shared
       foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
         [lindex $load 1] connect $shared
