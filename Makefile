@@ -6,6 +6,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 ROOT := $(CURDIR)
 WORK := $(ROOT)/$(BUILD)
+# The scripts read WORK as their own scratch folder.
+unexport WORK
 RESULTS := $(WORK)/results/ihp-sg13g2/spf/base
 STAMPS := $(WORK)/stamps
 
@@ -98,7 +100,7 @@ SIGNOFF_J ?= 8
 PYTHON_EXE ?= python3
 
 .PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci check-final scan-shift \
-	clock-report layout-report own-checks signoff picture
+	clock-report layout-report own-checks signoff picture selftest-checks
 
 model-check:
 	python3 scripts/model_selftest.py
@@ -142,6 +144,10 @@ clock-report: $(STAMPS)/final.done
 
 layout-report: $(STAMPS)/final.done
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
+
+# Each own check on a bad input, which it must fail
+selftest-checks:
+	scripts/selftest_checks.sh $(WORK)
 
 # The routed block's picture in runs/, drawn from the GDS
 picture: $(STAMPS)/gds.done

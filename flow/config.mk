@@ -61,9 +61,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
 # Repair aims below the Liberty limits, since the extracted wires at the slow corner load the long
-# nets up to 40% more than the estimates that repair works from.
+# nets up to 40% more than the estimates that repair works from. An SRAM input's slew limit is
+# 0.6 ns, which a weak flop missed by 0.05 ns at 20%.
 export CAP_MARGIN = 25
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

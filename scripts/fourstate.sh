@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/scripts/fourstate
+work=$(realpath -m "${WORK:-$root/build/scripts/fourstate}")
 run_seconds=${RUN_SECONDS:-300}
 
 fail() {
@@ -31,9 +31,16 @@ for file in "${models[@]}" "$bench" $rtl; do
 done
 
 # COMPILE
+# SELFTEST=1 builds the bench with csr_bresp forced unknown for a few cycles after reset, so the
+# run must fail.
+defines=(-DFUNCTIONAL)
+if [ -n "${SELFTEST:-}" ] && [ "$SELFTEST" != 0 ]; then
+  defines+=(-DFOURSTATE_SELFTEST)
+  echo "fourstate: self test, csr_bresp forced unknown after reset"
+fi
 mkdir -p "$work" || fail "cannot create $work"
 rm -f "$work/spf_fourstate.vvp" "$work/compile.log" "$work/run.log"
-iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s spf_fourstate_tb -o "$work/spf_fourstate.vvp" \
+iverilog -g2012 -gsupported-assertions "${defines[@]}" -s spf_fourstate_tb -o "$work/spf_fourstate.vvp" \
   "$bench" "${models[@]}" $rtl > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f "$work/spf_fourstate.vvp" ]; then

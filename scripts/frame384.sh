@@ -2,11 +2,11 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/scripts/frame384
+work=$(realpath -m "${WORK:-$root/build/scripts/frame384}")
 jobs=${JOBS:-4}
 build_seconds=${BUILD_SECONDS:-1200}
 run_seconds=${RUN_SECONDS:-1800}
-period_limit=1728000                     # 24 block rows of 72,000 cycles
+period_limit=${PERIOD_LIMIT:-1728000}    # 24 block rows of 72,000 cycles
 
 fail() {
   echo "frame384: FAIL $*" >&2

@@ -2,7 +2,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/scripts/lanes
+work=$(realpath -m "${WORK:-$root/build/scripts/lanes}")
+case_root=$(realpath -m "${CASE_ROOT:-$root}")   # the bench reads tests/cases/NAME from here
 jobs=${JOBS:-4}
 build_seconds=${BUILD_SECONDS:-1200}
 run_seconds=${RUN_SECONDS:-600}
@@ -37,8 +38,8 @@ done
 run_test() {
   local lanes=$1 test=$2 log=$3
   local status last summary
-  timeout "$run_seconds" "$work/lanes$lanes/obj/spf_tb" +test="$test" +case="lanes$lanes" +period_ns=8.695 \
-    > "$log" 2>&1
+  (cd "$case_root" && timeout "$run_seconds" "$work/lanes$lanes/obj/spf_tb" +test="$test" +case="lanes$lanes" \
+    +period_ns=8.695) > "$log" 2>&1
   status=$?
   [ $status -eq 124 ] && fail "LANES $lanes $test: timed out after $run_seconds s, see $log"
   grep -E "^MISMATCH|^ERROR|BENCH FAIL|%Error|%Fatal" "$log" | head -10
@@ -60,7 +61,8 @@ for lanes in "${lane_counts[@]}"; do
   dir=$work/lanes$lanes
   [[ $lanes =~ ^[0-9]+$ ]] || fail "LANES '$lanes' is not a number"
   for file in cur ref prev out table frames counts status; do
-    [ -f "tests/cases/lanes$lanes/$file.hex" ] || fail "no case tests/cases/lanes$lanes ($file.hex missing)"
+    [ -f "$case_root/tests/cases/lanes$lanes/$file.hex" ] \
+      || fail "no case $case_root/tests/cases/lanes$lanes ($file.hex missing)"
   done
 
   # SOURCES AT THIS LANE COUNT

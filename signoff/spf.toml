@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
+# The flow's build folder under build/, which make's BUILD variable names too
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/spf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/spf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/spf/base/6_final.gds"
+synth = "build/$flow/results/ihp-sg13g2/spf/base/1_2_yosys.v"
+odb = "build/$flow/results/ihp-sg13g2/spf/base/6_final.odb"
+gds = "build/$flow/results/ihp-sg13g2/spf/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -50,12 +54,6 @@ scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by a two-flop synchronizer in its own domain, for assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "in scan test the synchronizers pass the reset pins straight through, and the tester holds them"
 
 # SCAN
 [[inserted]]

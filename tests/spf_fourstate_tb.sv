@@ -179,6 +179,20 @@ module spf_fourstate_tb;
     end
   end
 
+`ifdef FOURSTATE_SELFTEST
+  // SELF TEST
+  // csr_bresp is forced unknown for four clk cycles after the first reset, so the run must fail.
+  // Icarus merges the bench variable with the port, so the force reaches the design. csr_bresp is
+  // a constant there that no logic reads, so the design runs on undisturbed.
+  initial begin
+    @(posedge axil_rst_n);
+    repeat (4) @(posedge clk);
+    force csr_bresp = 2'bxx;
+    repeat (4) @(posedge clk);
+    release csr_bresp;
+  end
+`endif
+
   // AXI4-LITE MASTER
   function automatic logic handshake_ready(input int channel);
     case (channel)

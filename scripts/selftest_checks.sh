@@ -1,0 +1,219 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+flow=$(realpath -m "${1:-$root/build/flow}")
+results=$flow/results/ihp-sg13g2/spf/base
+logs=$flow/logs/ihp-sg13g2/spf/base
+work=$(realpath -m "${SELFTEST_WORK:-$root/build/selftest}")
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+checks=0
+missed=0
+
+cd "$root" || exit 2
+mkdir -p "$work" || { echo "SELFTEST FAIL: cannot create $work"; exit 2; }
+start=$(date +%s)
+
+miss() {
+  echo "MISSED $1: $2"
+  missed=$((missed + 1))
+}
+
+# Checks that every input exists, or reports the check as missed.
+inputs() {
+  local name=$1 file
+  shift
+  checks=$((checks + 1))
+  for file in "$@"; do
+    if [ ! -e "$file" ]; then
+      miss "$name" "can't run, $file is missing"
+      return 1
+    fi
+  done
+}
+
+# Runs one check on its bad input. It is caught only when it exits non-zero within its time and
+# prints a line for every pattern, so a crash or a missing tool does not count as a catch. The
+# line of the first pattern is shown.
+expect() {
+  local name=$1 seconds=$2 log=$3 patterns=$4
+  shift 4
+  local status pattern line shown=
+  timeout "$seconds" "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
+    miss "$name" "passed on the bad input, see $log"
+    return
+  fi
+  if [ $status -eq 124 ]; then
+    miss "$name" "timed out after $seconds s, see $log"
+    return
+  fi
+  while IFS= read -r pattern; do
+    [ -n "$pattern" ] || continue
+    line=$(grep -m1 -E -- "$pattern" "$log")
+    if [ -z "$line" ]; then
+      miss "$name" "exit $status without a line matching '$pattern', last line '$(tail -n 1 "$log")', see $log"
+      return
+    fi
+    [ -n "$shown" ] || shown=$line
+  done <<< "$patterns"
+  echo "CAUGHT $name: $shown"
+}
+
+# FLOORPLAN CHECK
+# The floorplan database has neither scan chains nor placed slices.
+name="check_floorplan.tcl on 2_floorplan.odb"
+if inputs "$name" "$results/2_floorplan.odb" flow/config.mk; then
+  ODB=$results/2_floorplan.odb CONFIG=flow/config.mk expect "$name" 300 "$work/floorplan_early.log" \
+    '^FAIL [0-9]+ faults in the scan chains
+^FAIL [0-9]+ of [0-9]+ sliced flops missing
+^FLOORPLAN CHECK FAILED' \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+fi
+
+name="check_floorplan.tcl on 6_final.odb, SPF_ASPECT 3.0"
+if inputs "$name" "$results/6_final.odb" flow/config.mk; then
+  sed 's/^\(export SPF_ASPECT *= *\).*/\13.0/' flow/config.mk > "$work/config.mk"
+  if ! grep -q '^export SPF_ASPECT = 3.0$' "$work/config.mk"; then
+    miss "$name" "can't run, SPF_ASPECT not found in flow/config.mk"
+  else
+    ODB=$results/6_final.odb CONFIG=$work/config.mk expect "$name" 300 "$work/floorplan_aspect.log" \
+      '^FAIL die aspect [0-9.]+, not 3\.0 within 1%
+^FLOORPLAN CHECK FAILED' \
+      openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+  fi
+fi
+
+# LAYOUT REPORT
+name="layout_report.tcl SELFTEST=1"
+if inputs "$name" "$results/6_final.odb"; then
+  ODB=$results/6_final.odb SELFTEST=1 expect "$name" 600 "$work/layout_turned.log" \
+    '^FAIL die aspect [0-9.]+, the long edges are east and west
+^LAYOUT REPORT FAILED' \
+    openroad -exit -no_init -no_splash scripts/layout_report.tcl
+fi
+
+name="layout_report.tcl SELFTEST=2"
+if inputs "$name" "$results/6_final.odb"; then
+  ODB=$results/6_final.odb SELFTEST=2 expect "$name" 600 "$work/layout_wider.log" \
+    '^FAIL die aspect [0-9.]+, width [0-9.]+ um misses 4 x
+^LAYOUT REPORT FAILED' \
+    openroad -exit -no_init -no_splash scripts/layout_report.tcl
+fi
+
+# CLOCK REPORT
+# Each corner's session must lose the clock of the disconnected register.
+name="clock_report.tcl SELFTEST=1"
+if inputs "$name" "$results/6_final.odb" "$results/6_final.spef"; then
+  ODB=$results/6_final.odb SPEF=$results/6_final.spef SELFTEST=1 expect "$name" 1800 "$work/clock.log" \
+    '^FAIL 1 register clock pins have no clock
+^CLOCK REPORT slow FAILED
+^CLOCK REPORT fast FAILED
+^CLOCK REPORT FAILED' \
+    openroad -exit -no_init -no_splash scripts/clock_report.tcl
+fi
+
+# SCAN SHIFT
+name="scan_shift.sh --break 3"
+if inputs "$name" "$results/6_final.odb"; then
+  WORK=$work/scan_shift expect "$name" 3600 "$work/scan_shift.log" \
+    '^chain 3: .*FAIL$
+^BREAK chain 3:
+^scan_shift: FAIL' \
+    scripts/scan_shift.sh --break 3 "$results/6_final.odb"
+fi
+
+# FLOW LOG CHECK
+# The logs of synthesis to placement are copied, as they stand when the check runs after placement.
+# One copy gets a made-up constraint warning in its floorplan log, the other is read with an SDC
+# that leaves the CSR outputs without an output delay.
+flow_copy() {
+  local copy=$1
+  rm -rf "$copy"
+  mkdir -p "$copy/logs/ihp-sg13g2/spf/base" "$copy/results/ihp-sg13g2/spf/base"
+  cp "$logs"/[123]_*.log "$copy/logs/ihp-sg13g2/spf/base/"
+  ln -s "$results/3_place.odb" "$copy/results/ihp-sg13g2/spf/base/3_place.odb"
+}
+
+name="check_flow_log.sh with an unmatched port"
+if inputs "$name" "$logs/2_1_floorplan.log" "$logs/3_5_place_dp.log" "$results/3_place.odb"; then
+  flow_copy "$work/flow_unmatched"
+  echo "[WARNING STA-0366] port 'selftest_unmatched' not found." \
+    >> "$work/flow_unmatched/logs/ihp-sg13g2/spf/base/2_1_floorplan.log"
+  expect "$name" 1200 "$work/flow_unmatched.log" \
+    '^FAIL constraints that match nothing or are ignored
+selftest_unmatched
+^FLOW CHECK FAILED' \
+    scripts/check_flow_log.sh "$work/flow_unmatched"
+fi
+
+name="check_flow_log.sh without CSR output delays"
+if inputs "$name" "$logs/2_1_floorplan.log" "$logs/3_5_place_dp.log" "$results/3_place.odb" constraints/func.sdc; then
+  flow_copy "$work/flow_unconstrained"
+  grep -v 'set_output_delay .*csr_\*' constraints/func.sdc > "$work/func.sdc"
+  if [ "$(diff constraints/func.sdc "$work/func.sdc" | grep -c '^<')" -ne 2 ]; then
+    miss "$name" "can't run, the two CSR output delays were not found in constraints/func.sdc"
+  else
+    expect "$name" 1200 "$work/flow_unconstrained.log" \
+      '^FAIL [0-9]+ unconstrained endpoints, such as:
+^csr_(arready|awready|wready|bvalid|rvalid|rdata)
+^FLOW CHECK FAILED' \
+      scripts/check_flow_log.sh "$work/flow_unconstrained" "$work/func.sdc"
+  fi
+fi
+
+# FOUR-STATE RUN
+name="fourstate.sh SELFTEST=1"
+if inputs "$name" scripts/fourstate.sh; then
+  WORK=$work/fourstate SELFTEST=1 expect "$name" 900 "$work/fourstate.log" \
+    '^ERROR csr_bresp unknown in [0-9]+ samples
+^FOURSTATE FAIL
+^fourstate: FAIL' \
+    scripts/fourstate.sh
+fi
+
+# LANES CHECK
+# One data bit of out beat 100 in a copy of the LANES = 13 case is flipped.
+name="lanes_check.sh 13 with a wrong expected beat"
+if inputs "$name" tests/cases/lanes13/out.hex; then
+  cases=$work/lanes_cases
+  rm -rf "$cases"
+  mkdir -p "$cases/tests/cases"
+  cp -r tests/cases/lanes13 "$cases/tests/cases/"
+  python3 - "$cases/tests/cases/lanes13/out.hex" << 'PYTHON'
+import sys
+
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+beats = [index for index, line in enumerate(lines) if line.strip() and not line.startswith("//")]
+line = lines[beats[100]]
+lines[beats[100]] = line[:-1] + format(int(line[-1], 16) ^ 1, "x")
+open(path, "w").write("\n".join(lines) + "\n")
+PYTHON
+  if cmp -s tests/cases/lanes13/out.hex "$cases/tests/cases/lanes13/out.hex"; then
+    miss "$name" "can't run, the case copy was not changed"
+  else
+    WORK=$work/lanes CASE_ROOT=$cases expect "$name" 3600 "$work/lanes.log" \
+      '^MISMATCH .*\(out beat 100,
+^lanes_check: FAIL LANES 13 workload' \
+      scripts/lanes_check.sh 13
+  fi
+fi
+
+# FRAME PERIOD
+# The measured period is about 1,722,000 cycles, so a limit of 1,700,000 must fail.
+name="frame384.sh PERIOD_LIMIT=1700000"
+if inputs "$name" scripts/frame384.sh; then
+  WORK=$work/frame384 PERIOD_LIMIT=1700000 expect "$name" 3600 "$work/frame384.log" \
+    '^frame384: FAIL frame period [0-9]+ cycles exceeds 1700000
+^frame384: output frame period [0-9]+ cycles' \
+    scripts/frame384.sh
+fi
+
+seconds=$(( $(date +%s) - start ))
+if [ $missed -ne 0 ]; then
+  echo "SELFTEST FAIL: $missed of $checks checks missed their bad input or could not run, in $seconds s"
+  exit 1
+fi
+echo "SELFTEST PASS: $checks of $checks checks caught their bad input, in $seconds s"
