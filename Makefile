@@ -100,7 +100,7 @@ SIGNOFF_J ?= 8
 PYTHON_EXE ?= python3
 
 .PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci check-final scan-shift \
-	clock-report layout-report own-checks signoff picture selftest-checks
+	clock-report layout-report own-checks signoff picture selftest-checks eco
 
 model-check:
 	python3 scripts/model_selftest.py
@@ -127,22 +127,38 @@ fourstate:
 # flow through global placement with its own checks and the early sign-off run on the placed database.
 ci: model-check bench mutants coverage fourstate place check-flow early check-floorplan
 
-# FINAL DATABASE CHECKS
-FINAL_ODB = $(RESULTS)/6_final.odb
+# ECO
+# Repairs the routed database with its extracted parasitics, then the eco variant takes the final
+# report and the GDS from it.
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/spf/eco
 
-check-final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
+
+$(eval $(call content_stamp,eco,flow/eco.tcl,))
+
+$(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# FINAL DATABASE CHECKS
+# The checks read the eco variant, which is the one signed off.
+FINAL := $(ECO_RESULTS)
+FINAL_ODB = $(FINAL)/6_final.odb
+
+check-final: $(STAMPS)/eco.done
 	ODB=$(FINAL_ODB) CONFIG=flow/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # ODB names another stage's database, for example make scan-shift ODB=$(RESULTS)/3_place.odb.
 ODB ?= $(FINAL_ODB)
 
-scan-shift: $(STAMPS)/final.done
+scan-shift: $(STAMPS)/eco.done
 	scripts/scan_shift.sh $(ODB)
 
-clock-report: $(STAMPS)/final.done
-	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl
+clock-report: $(STAMPS)/eco.done
+	ODB=$(FINAL_ODB) SPEF=$(FINAL)/6_final.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
-layout-report: $(STAMPS)/final.done
+layout-report: $(STAMPS)/eco.done
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
 
 # Each own check on a bad input, which it must fail
@@ -150,8 +166,8 @@ selftest-checks:
 	scripts/selftest_checks.sh $(WORK)
 
 # The routed block's picture in runs/, drawn from the GDS
-picture: $(STAMPS)/gds.done
-	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds runs/routed.png \
+picture: $(STAMPS)/eco.done
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/6_final.gds runs/routed.png \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # SIGN-OFF
@@ -159,7 +175,7 @@ picture: $(STAMPS)/gds.done
 # when any of them fails. Each own check runs even after an earlier one failed.
 OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384
 
-own-checks: $(STAMPS)/gds.done
+own-checks: $(STAMPS)/eco.done
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -168,8 +184,8 @@ own-checks: $(STAMPS)/gds.done
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-signoff: $(STAMPS)/gds.done
+signoff: $(STAMPS)/eco.done
 	@status=0; \
-	signoff run signoff/spf.toml -j $(SIGNOFF_J) || status=1; \
+	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -3,17 +3,25 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
-# The flow's build folder under build/, which make's BUILD variable names too
+# The flow's build folder under build/, which make's BUILD variable names too, and the variant signed
+# off: eco, the routed database after its repair with extracted parasitics, or base before it.
 [vars]
 flow = "flow"
+variant = "eco"
 
 [files]
 synth = "build/$flow/results/ihp-sg13g2/spf/base/1_2_yosys.v"
-odb = "build/$flow/results/ihp-sg13g2/spf/base/6_final.odb"
-gds = "build/$flow/results/ihp-sg13g2/spf/base/6_final.gds"
+odb = "build/$flow/results/ihp-sg13g2/spf/$variant/6_final.odb"
+gds = "build/$flow/results/ihp-sg13g2/spf/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# DRC DECKS
+# The kit's extra rules ran for over two hours on this 4 mm2 die, and a release of more than 10,000
+# cells leaves them out, so the runs here use the main rules as the release does.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,0 +1,125 @@
+# Run through ORFS's run target on the base variant's routed database. Writes the eco variant's
+# 6_1_fill.odb and .sdc, which its final report and GDS stages take up.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc $::env(SPF_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# OPEN THE ROUTED DATABASE
+remove_fillers
+source $::env(SPF_ROOT)/flow/pre_grt.tcl
+global_route -start_incremental
+
+# STATE BEFORE THE EDITS
+# A net keeps its wires unless its pins changed or moved, so the router redoes only what changed.
+proc net_signature {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins([$net getName]) [net_signature $net]
+}
+
+# HOLD CELLS ON FAILING SETUP PATHS
+# Hold repair after global route put delay cells into the blend's table multiplexer, where the CSR
+# table's short paths needed them, and clk paths through the same gates then missed setup by up to
+# 1.1 ns after extraction. The delay cells on the failing paths become plain buffers, and hold is
+# repaired again below where setup allows. Removing them instead stops the incremental router.
+set swapped {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set cell [get_full_name $inst]
+    if {[string match hold* $cell] && [string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} {
+      lappend swapped $cell
+    }
+  }
+}
+set swapped [lsort -unique $swapped]
+foreach cell $swapped {
+  replace_cell [get_cells $cell] sg13g2_buf_1
+}
+utl::report "Replaced [llength $swapped] hold cells on failing setup paths by buffers."
+report_worst_slack -max
+report_worst_slack -min
+
+# LONG CLOCK LEAVES
+# A register placed far from the rest of its gated branch missed the 150 ps clock slew at the end of
+# a 1.1 mm leaf wire, so a clock leaf longer than 500 um gets a repeater halfway.
+set dbu [$block getDefUnits]
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) < 500 * $dbu} continue
+    set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -load_pins [list [[$iterm getInst] getName]/CLK] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
+    incr repeaters
+  }
+}
+utl::report "Added $repeaters clock repeaters."
+
+# REPAIR
+# Electrical limits first, then setup and hold at both corners. Sign-off scales the extracted
+# capacitance by 1.12 at the slow corner and read setup 0.45 ns worse than this session, so repair aims
+# below both by that much.
+repair_design -cap_margin 40 -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ROUTE THE CHANGES
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins($name)] || $pins($name) ne [net_signature $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {![info exists placed($key)] || $placed($key) ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "Rerouting $rerouted nets."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set out [file join [file dirname $::env(RESULTS_DIR)] eco]
+file mkdir $out
+write_db $out/6_1_fill.odb
+write_sdc $out/6_1_fill.sdc
