@@ -139,6 +139,7 @@ $(eval $(call content_stamp,eco,flow/eco.tcl,))
 $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(RESULTS)/slices.tsv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
 	touch $@
 
 # FINAL DATABASE CHECKS

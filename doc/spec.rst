@@ -451,10 +451,10 @@ Floorplan
 
 The die is a 4:1 rectangle with its long edges north and south, and the core 17.5 um inside it. Its
 area comes from a starting utilization of 53%: the placed cells at the start of global placement, with
-scan flops, plus the seven SRAMs, over the core area. Until the outline is frozen the flow works the die
-out from the synthesized netlist in the same way. The first placement at 17 lanes gave a die of
-4,037 x 1,009 um (run *second placement* in runs/), against the plan's estimate of 3,750 x 940 um,
-because the logic came out larger than the 33,000 cells estimated.
+scan flops, plus the seven SRAMs, over the core area. At 13 lanes the synthesized netlist gave a die
+of 3,976.8 x 994.14 um with the core at (17.76, 18.9) to (3,959.04, 975.24), against the plan's estimate
+of 3,750 x 940 um, because the logic came out larger than the 33,000 cells estimated. The outline was
+frozen at these figures at RTL freeze, and the floorplan check holds every database to them.
 
 Each SRAM is 784.48 x 191.34 um and has its pins on one long edge. The rows are:
 

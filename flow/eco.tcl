@@ -84,9 +84,10 @@ utl::report "Added $repeaters clock repeaters."
 
 # REPAIR
 # Electrical limits first, then setup and hold at both corners. Sign-off scales the extracted
-# capacitance by 1.12 at the slow corner and read setup 0.45 ns worse than this session, so repair aims
-# below both by that much.
-repair_design -cap_margin 40 -slew_margin $::env(SLEW_MARGIN)
+# capacitance by 1.12 at the slow corner and read setup 0.45 ns worse than this session. The nets that
+# repair makes have only placement estimates, and one at a 40% margin still came out at 314 fF, so
+# capacitance repair aims at half the limit.
+repair_design -cap_margin 50 -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -114,7 +115,16 @@ foreach net [$block getNets] {
 }
 utl::report "Rerouting $rerouted nets."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted long port nets break the antenna rule again, so diodes and routing repeat as in the flow.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -6,7 +6,9 @@ databases are timed at slow_1p08V_125C with ideal clocks, 5% OCV and the uncerta
 constraints, and hold at fast_1p32V_m40C. After the clock tree the clocks are propagated and both
 corners are timed, and at global route with the router's parasitics. Overflow is the global placer's
 estimate of overflowed routing tiles for a placed run and the global router's count after that.
-Area is that of the standard cells, without the SRAMs.
+Area is that of the standard cells, without the SRAMs. Routed runs are at ``LANES`` = 13 and timed by
+``signoff run`` with extracted parasitics in both modes at every corner; their DRC column counts the
+sign-off's markers of the kit's main rules.
 
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 run                               stage    WNS ns    TNS ns    hold ns  overflow  DRC   area um2      cells   commit
@@ -19,4 +21,9 @@ clock tree                        cts      0.00      0.00      0.02     n/a     
 first global route                grt      -0.02     -0.0      0.03     0         n/a   1,215,735     72,724  788597e
 second global route               grt      +0.01     0.00      0.03     0         n/a   1,216,700     72,725  788597e
 13 lanes                          placed   0.00      0.00      n/a      14.5%     n/a   1,016,939     63,185  788597e
+first route                       routed   +0.03     0.00      +0.003    0         n/a   1,102,981     65,880  82416a1
+second route                      routed   met       0.00      met      0         n/a   n/a           n/a     0bed208
+third route                       routed   -1.14     -6.07     +0.02    0         0     1,114,300     66,255  22b5823
+third route, ECO 1                eco      -0.13     -1.47     +0.06    0         n/a   n/a           n/a     22b5823
+third route, ECO 2                eco      +0.13     0.00      +0.06    0         0     1,114,834     66,319  8357d43
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
