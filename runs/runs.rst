@@ -26,4 +26,5 @@ second route                      routed   met       0.00      met      0       
 third route                       routed   -1.14     -6.07     +0.02    0         0     1,114,300     66,255  22b5823
 third route, ECO 1                eco      -0.13     -1.47     +0.06    0         n/a   n/a           n/a     22b5823
 third route, ECO 2                eco      +0.13     0.00      +0.06    0         0     1,114,834     66,319  8357d43
+third route, ECO 3                eco      -0.19     -0.49     +0.065    0         0     1,116,000     66,501  7e4257c
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

@@ -15,29 +15,29 @@ three of the south row (ref0 to ref2), the logic between them and the TopMetal1 
 ## Targets and measured results
 
 Figures marked "sign-off" come from `signoff run signoff/spf.toml` on the ECO variant of the third
-route, second round (`build/flow4`, the ECO of commit 8357d43 as amended in this commit, recorded in `runs/eco.rst` and `runs/signoff.csv`). Timing is at
+route, second round (`build/flow4`, the ECO of commit 7e4257c, recorded in `runs/eco.rst` and `runs/signoff.csv`). Timing is at
 slow_1p08V_125C for setup and fast_1p32V_m40C for hold, with extracted parasitics and 5% OCV.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, func and shift, every corner | at least 0 | sign-off: -0.186 ns at func, slow, on 4 endpoints (**missed**, pending); shift met | `runs/eco.rst` | this commit |
-| hold, func and shift, every corner | at least 0 | sign-off: +0.065 ns | `runs/eco.rst` | this commit |
+| setup, func and shift, every corner | at least 0 | sign-off: -0.186 ns at func, slow, on 4 endpoints (**missed**, pending); shift met | `runs/eco.rst` | 7e4257c |
+| hold, func and shift, every corner | at least 0 | sign-off: +0.065 ns | `runs/eco.rst` | 7e4257c |
 | placed timing before routing (slow, 5% OCV) | within 5% of 8.695 ns | 0.00 ns at LANES = 13 | `runs/lanes.rst` | 788597e |
-| router violations, opens, shorts | none | sign-off: 0, 0, 0 | `runs/eco.rst` | this commit |
-| DRC (main rules) and LVS | clean | sign-off: clean, clean (extra rules not run) | `runs/eco.rst` | this commit |
-| static IR drop, fed at the TopMetal1 pins | at most 3% a rail | sign-off: 0.14% (1.63 mV), fed at the 317 TopMetal1 pin shapes | `runs/eco.rst` | this commit |
-| power on the workload (typical corner) | reported | sign-off: 86.0 mW | `runs/eco.rst` | this commit |
-| clk and axil_clk skew, aligned means | within 0.43 ns | 0.37 ns over both trees, means 0.02 ns apart (slow) | `scripts/clock_report.tcl` | this commit |
-| SRAM clock pins ahead of their drivers | about 0.8 ns | 0.74 to 0.93 ns (slow), 0.36 to 0.44 ns (fast) | `scripts/clock_report.tcl` | this commit |
-| sliced registers | within 2 um of their sites | 1,888 of 1,888 | `scripts/check_floorplan.tcl` | this commit |
-| scan shift through all 8 chains | every bit | 8 of 8 chains (1,118 to 1,119 flops, and 609) | `scripts/scan_shift.sh` | this commit |
+| router violations, opens, shorts | none | sign-off: 0, 0, 0 | `runs/eco.rst` | 7e4257c |
+| DRC (main rules) and LVS | clean | sign-off: clean, clean (extra rules not run) | `runs/eco.rst` | 7e4257c |
+| static IR drop, fed at the TopMetal1 pins | at most 3% a rail | sign-off: 0.14% (1.63 mV), fed at the 317 TopMetal1 pin shapes | `runs/eco.rst` | 7e4257c |
+| power on the workload (typical corner) | reported | sign-off: 86.0 mW | `runs/eco.rst` | 7e4257c |
+| clk and axil_clk skew, aligned means | within 0.43 ns | 0.37 ns over both trees, means 0.02 ns apart (slow) | `scripts/clock_report.tcl` | 7e4257c |
+| SRAM clock pins ahead of their drivers | about 0.8 ns | 0.74 to 0.93 ns (slow), 0.36 to 0.44 ns (fast) | `scripts/clock_report.tcl` | 7e4257c |
+| sliced registers | within 2 um of their sites | 1,888 of 1,888 | `scripts/check_floorplan.tcl` | 7e4257c |
+| scan shift through all 8 chains | every bit | 8 of 8 chains (1,118 to 1,119 flops, and 609) | `scripts/scan_shift.sh` | 7e4257c |
 | cycles a block (`bench_block_cycles`, workload) | at most 4,500 | 4,422 | sign-off bench | d8c4bd7 |
 | cycles a block, worst field (`bench_max_block_cycles`) | at most 4,500 | 4,422 | sign-off bench | d8c4bd7 |
 | 384-row frame period | at most 1,728,000 cycles | 1,722,344 | `scripts/frame384.sh` | 8357d43 |
 | frames/s at 384 rows | at least 60 | 66.8 (from 1,722,344 cycles) | `scripts/frame384.sh` | 8357d43 |
-| placed cells | about 33,000 | 66,501 (**missed**, 2.02 times, pending) | `scripts/layout_report.tcl` | this commit |
+| placed cells | about 33,000 | 66,501 (**missed**, 2.02 times, pending) | `scripts/layout_report.tcl` | 7e4257c |
 | die outline | 4:1, frozen from 53% starting utilization | 3,976.8 x 994.14 um, aspect 4.000, frozen | `scripts/check_floorplan.tcl` | 82416a1 |
-| utilization | reported | 57.5% (cells and SRAMs over the core) | `scripts/layout_report.tcl` | this commit |
+| utilization | reported | 57.5% (cells and SRAMs over the core) | `scripts/layout_report.tcl` | 7e4257c |
 | warp-blend latency | at most 12 cycles | 12 (assertions in every bench run) | bench, all runs | d2d535c |
 | coverage | 90% lines and branches | 100% lines, 99.27% branches | sign-off coverage | d8c4bd7 |
 
