@@ -72,7 +72,10 @@ after the third ECO round (``runs/eco.rst``). The run took 16 minutes. Its lines
    SIGNOFF FAIL spf (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The failed items stand in signoff/pending, which was written after this run had started, so the run
-reads FAIL where its items are listed.
+reads FAIL where its items are listed. Run again on the same database with the pending list in place
+and without --record, it ended::
+
+   SIGNOFF OPEN spf (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Worst setup path (func, slow_1p08V_125C)
 ----------------------------------------

@@ -41,7 +41,7 @@ slow_1p08V_125C for setup and fast_1p32V_m40C for hold, with extracted parasitic
 | warp-blend latency | at most 12 cycles | 12 (assertions in every bench run) | bench, all runs | d2d535c |
 | coverage | 90% lines and branches | 100% lines, 99.27% branches | sign-off coverage | d8c4bd7 |
 
-The block is not signed off. The full `signoff run signoff/spf.toml` on the ECO's database passed 27
+The block is not signed off (SIGNOFF OPEN). The full `signoff run signoff/spf.toml` on the ECO's database passed 27
 checks, among them bench, coverage, mutants, gate-level simulation, equivalence, the RTL match,
 crossings, hold in both modes at every corner, placement, routing, antennas, the grid, power, IR drop,
 DRC and LVS. It failed two, which stand in `signoff/pending` with their figures: setup at the slow
