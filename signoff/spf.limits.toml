@@ -79,3 +79,7 @@ max = 4500
 figure = "frames_per_second_384_rows"
 value = "115000000.0 / (384.0 * bench_block_cycles)"
 min = 60.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3953500.0
