@@ -5,12 +5,13 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS
+# Sign-off's extraction and scaling for every net that stays; new nets get the fitted estimates of
+# flow/rc.tcl. scan_en stays free, so that shift paths are repaired too.
+source $::env(SPF_ROOT)/flow/extract.tcl
+spf_extract $::env(RESULTS_DIR)/6_eco_start.spef
 set ::clock_tree_built 1
 read_sdc $::env(SPF_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -83,13 +84,11 @@ foreach net [$block getNets] {
 utl::report "Added $repeaters clock repeaters."
 
 # REPAIR
-# Electrical limits first, then setup and hold at both corners. Sign-off scales the extracted
-# capacitance by 1.12 at the slow corner and read setup 0.45 ns worse than this session. The nets that
-# repair makes have only placement estimates, and one at a 40% margin still came out at 314 fF, so
-# capacitance repair aims at half the limit.
-repair_design -cap_margin 50 -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.05
+# Electrical limits first, then setup and hold at both corners, against sign-off's parasitics. The
+# nets that repair makes have the fitted estimates only, so the margins keep a little in hand.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,12 +4,6 @@ set dbu [$block getDefUnits]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
-# CLOCK WIRES
-# The platform estimates clock wires at four times the resistance of the routed Metal3 to Metal5
-# wires, and the tree then reads 0.7 ns slower than extracted across the long die. The balancing and
-# the SRAM lead below take Metal4's values instead.
-set_wire_rc -clock -layer Metal4
-
 # The ideal lead that the SDC gave the SRAM clock pins before the tree would override their
 # propagated arrival, so it goes.
 foreach pin $::sram_clock_pins {
@@ -96,9 +90,9 @@ proc port_buffer_net {port} {
   return [[[$input getInst] findITerm X] getNet]
 }
 
-# Mean latency of a clock's registers at the slow corner, in ns, as sign-off measures it
-proc mean_latency {clock} {
-  return [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] slow] * 1e9}]
+# Mean latency of a clock's registers at a corner, in ns, as sign-off measures it
+proc mean_latency {clock {corner slow}} {
+  return [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] $corner] * 1e9}]
 }
 
 # Latency of a clock pin or tree node at the slow corner, in ns, midway between early and late
@@ -110,23 +104,28 @@ proc latency {pin clock} {
 
 # AXI4-LITE TREE ALIGNMENT
 # axil_clk reaches a few hundred registers at the west edge and its tree is far shorter than that of
-# clk, whose root crosses half the die. Both clocks are timed as synchronous, so delay cells go in
-# at the root of axil_clk until both trees reach their registers at the same mean latency.
+# clk, whose root crosses half the die. Both clocks are timed as synchronous, so buffers go in at the
+# root of axil_clk until both trees reach their registers at the same mean latency at the fast corner,
+# where the table bits meet the blend's gated branch for hold. clk's long root wires slow down less at
+# the fast corner than cells do, so axil_clk, balanced at the slow corner with delay cells, came out
+# 0.14 ns early there. Lightly loaded small buffers keep more of their delay at the fast corner than
+# delay cells do, and the slow corner is allowed to run up to 0.1 ns late.
 set delay_cells 0
-set clk_mean [mean_latency clk]
-while {1} {
-  set gap [expr {$clk_mean - [mean_latency axil_clk]}]
-  if {$gap < 0.05} break
-  set cell [expr {$gap < 0.6 ? "sg13g2_buf_4" : "sg13g2_dlygate4sd3_1"}]
+set step 0.12
+while {$delay_cells < 30} {
+  set slow_gap [expr {[mean_latency clk slow] - [mean_latency axil_clk slow]}]
+  set fast_gap [expr {[mean_latency clk fast] - [mean_latency axil_clk fast]}]
+  if {$fast_gap < 0.02 || $slow_gap - $step < -0.1} break
   set net [port_buffer_net axil_clk]
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  insert_buffer -net [$net getName] -buffer_cell $cell \
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
     -location [list [expr {double($x) / $dbu + 5.0}] [expr {double($y) / $dbu}]] \
     -buffer_name axil_clk_delay_$delay_cells -net_name axil_clk_delay_$delay_cells
+  set step [expr {$slow_gap - ([mean_latency clk slow] - [mean_latency axil_clk slow])}]
   incr delay_cells
 }
-utl::report [format "axil_clk tree: %d delay cells, mean latency %.2f ns against %.2f ns for clk" \
-  $delay_cells [mean_latency axil_clk] $clk_mean]
+utl::report [format "axil_clk tree: %d delay cells, mean latency %.2f and %.2f ns against %.2f and %.2f ns for clk (slow, fast)" \
+  $delay_cells [mean_latency axil_clk slow] [mean_latency axil_clk fast] [mean_latency clk slow] [mean_latency clk fast]]
 
 # EARLY SRAM CLOCK
 # An SRAM's inputs need up to 1.05 ns of hold at the slow corner, against a flop's 0.35 ns

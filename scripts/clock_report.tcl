@@ -90,13 +90,17 @@ if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   puts "ERROR set ODB to an existing database"
   exit 2
 }
+# SPEF_SLOW and SPEF_FAST name each corner's own parasitics, SPEF one file for both.
 set spef ""
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef $::env(SPEF)
-  if {![file exists $spef]} {
-    puts "ERROR SPEF $spef does not exist"
-    exit 2
+foreach name [list SPEF_[string toupper $corner] SPEF] {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set spef $::env($name)
+    break
   }
+}
+if {$spef ne "" && ![file exists $spef]} {
+  puts "ERROR SPEF $spef does not exist"
+  exit 2
 }
 set sdc [file join [file dirname [file normalize [info script]]] .. constraints func.sdc]
 foreach file [list $sdc /opt/signoff/sdc.tcl $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl] {
