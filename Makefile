@@ -9,6 +9,7 @@ WORK := $(ROOT)/$(BUILD)
 # The scripts read WORK as their own scratch folder.
 unexport WORK
 RESULTS := $(WORK)/results/ihp-sg13g2/spf/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/spf/base
 STAMPS := $(WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -17,9 +18,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/rc.tcl flow/floorplan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan.tcl flow/pdn.tcl \
 	flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/slices.tcl flow/scan_chains.tcl flow/pins.tcl flow/place.tcl
+PLACE_INPUTS = flow/slices.tcl flow/scan_chains.tcl flow/pins.tcl flow/port_registers.tcl flow/port_release.tcl flow/place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/pre_grt.tcl
 
@@ -75,8 +76,15 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The routed database timed as sign-off times it: its extraction, its scaling and its mode
+SIGNOFF_VIEW = VIEW=extracted SIGNOFF_MODE=func openroad -threads $(NUM_CORES) -exit -no_init -no_splash \
+	scripts/timing_correlation.tcl
+
 $(STAMPS)/final.done: $(STAMPS)/route.done
 	$(ORFS) do-finish
+	rm -f $(REPORTS)/6_signoff_view.rpt
+	ODB=$(RESULTS)/6_final.odb WORK_DIR=$(RESULTS) OUT=$(REPORTS)/6_signoff_view.tsv \
+	  PATHS=$(REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/base/6_signoff_view.log
 	touch $@
 
 $(STAMPS)/gds.done: $(STAMPS)/final.done
@@ -134,12 +142,17 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/spf/eco
 
 eco: $(STAMPS)/eco.done
 
-$(eval $(call content_stamp,eco,flow/eco.tcl,))
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/spf/eco
+
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/extract.tcl scripts/timing_correlation.tcl,))
 
 $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/slices.tsv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	rm -f $(ECO_REPORTS)/6_signoff_view.rpt
+	ODB=$(ECO_RESULTS)/6_final.odb WORK_DIR=$(ECO_RESULTS) OUT=$(ECO_REPORTS)/6_signoff_view.tsv \
+	  PATHS=$(ECO_REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/eco/6_signoff_view.log
 	touch $@
 
 # FINAL DATABASE CHECKS
@@ -157,7 +170,8 @@ scan-shift: $(STAMPS)/eco.done
 	scripts/scan_shift.sh $(ODB)
 
 clock-report: $(STAMPS)/eco.done
-	ODB=$(FINAL_ODB) SPEF=$(FINAL)/6_final.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl
+	ODB=$(FINAL_ODB) SPEF_SLOW=$(FINAL)/extracted.slow.spef SPEF_FAST=$(FINAL)/extracted.fast.spef \
+	  openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 layout-report: $(STAMPS)/eco.done
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
@@ -190,3 +204,29 @@ signoff: $(STAMPS)/eco.done
 	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of both modes and the slice script, from the
+# final database into the build folder. The hand-off is done once every view reads back.
+HANDOFF = $(WORK)/handoff
+HANDOFF_RUN = ODB=$(FINAL_ODB) OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+	openroad -threads $(NUM_CORES) -exit -no_init -no_splash
+
+.PHONY: handoff handoff-views read-views
+
+handoff: $(STAMPS)/eco.done
+	$(MAKE) --no-print-directory handoff-views
+	scripts/read_views.sh $(HANDOFF)
+
+handoff-views:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/spf.gds
+	$(HANDOFF_RUN) flow/handoff.tcl
+	MODE=func $(HANDOFF_RUN) flow/handoff_sdc.tcl
+	MODE=shift $(HANDOFF_RUN) flow/handoff_sdc.tcl
+	CORNER=slow $(HANDOFF_RUN) flow/handoff_model.tcl
+	CORNER=fast $(HANDOFF_RUN) flow/handoff_model.tcl
+
+read-views:
+	scripts/read_views.sh $(HANDOFF)

@@ -31,6 +31,10 @@ export SYNTH_CANONICALIZE_TCL = $(SPF_ROOT)/flow/synth.tcl
 export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 1024
 
+# PARASITICS
+# Wire estimates fitted to the kit's extraction and scaled per corner as sign-off scales it.
+export LAYER_PARASITICS_FILE = $(SPF_ROOT)/flow/rc.tcl
+
 # FLOORPLAN
 # The outline is frozen at RTL freeze. flow/floorplan.tcl sized it from the synthesized netlist at a
 # starting utilization of 53%, a 4:1 die and a 17.5 um core margin, and it stays fixed from here on.
@@ -53,6 +57,9 @@ export PDN_TCL = $(SPF_ROOT)/flow/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SPF_ROOT)/flow/slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SPF_ROOT)/flow/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(SPF_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SPF_ROOT)/flow/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(SPF_ROOT)/flow/port_release.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(SPF_ROOT)/flow/place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0

@@ -1,8 +1,8 @@
 # SHARED TIE CELLS
 # Every IHP flop has a reset pin, so each flop without a reset needs a tie cell. The stock repair gives
 # every load its own cell, so it is skipped, and the loads of each constant are shared out here in
-# groups of eight, the kit's fanout limit. A group takes loads of one module instance, or of one SRAM,
-# in name order, so the bits of a register share a cell and the placer puts it beside them.
+# groups of eight, the kit's fanout limit. A group takes loads of one module instance in name order,
+# so the bits of a register share a cell and the placer puts it beside them.
 set block [ord::get_db_block]
 set fanout 8
 set removed 0
@@ -29,7 +29,10 @@ foreach tie $ties {
     if {$iterm eq $output} continue
     set inst [$iterm getInst]
     set name [$inst getName]
-    set scope [expr {[[$inst getMaster] isBlock] ? $name : [regsub {\.[^.]*$} $name ""]}]
+    # An SRAM's pins share the cells of its wrapper's registers, and the copies of a reset
+    # synchronizer, which are placed together, share theirs.
+    set scope [regsub {\.[^.]*$} $name ""]
+    regsub {\.g_copy\\\[[0-9]+\\\]$} $scope "" scope
     dict lappend groups $scope [list "$name/[[$iterm getMTerm] getName]" $iterm]
   }
   set ports [$net getBTerms]

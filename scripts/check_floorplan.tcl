@@ -196,6 +196,84 @@ if {$unplaced || $misplaced} {
   pass "every port on its edge"
 }
 
+# PORT REGISTERS
+# Every stream and CSR port is registered next to its pin: the first flop behind an input, looking
+# through buffers, and the flop that drives an output sit within 100 um of the pin.
+proc is_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+set port_bar 100.0
+set far 0
+set ports 0
+set worst 0.0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(cur|ref|prev|out|csr)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set flops {}
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[is_flop $inst]} {
+        lappend flops $inst
+      }
+      if {![is_buffer $inst]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  } else {
+    set front [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          set inst [$iterm getInst]
+          if {[is_flop $inst]} {
+            lappend flops $inst
+          } elseif {[is_buffer $inst]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  foreach inst $flops {
+    incr ports
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      if {[incr far] <= 5} {
+        puts "  [$inst getName] unplaced"
+      }
+      continue
+    }
+    # In this session only, SELFTEST=port moves the first port register by 500 um.
+    if {[info exists ::env(SELFTEST)] && $::env(SELFTEST) eq "port" && ![info exists moved_port]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + ($y > ([$die yMin] + [$die yMax]) / 2 ? -500 : 500) * [$block getDefUnits]}]
+      set moved_port [$inst getName]
+      puts "SELFTEST $moved_port moved 500 um"
+    }
+    set center [$inst getBBox]
+    set distance [um [expr {abs(([$center xMin] + [$center xMax]) / 2 - $pin_x) + abs(([$center yMin] + [$center yMax]) / 2 - $pin_y)}]]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $port_bar && [incr far] <= 5} {
+      puts "  [$inst getName] [format %.0f $distance] um from [$bterm getName]"
+    }
+  }
+}
+if {!$ports} {
+  fail "no port register found"
+} elseif {$far} {
+  fail "$far of $ports port registers more than $port_bar um from their pins"
+} else {
+  pass [format "%d port registers within %.0f um of their pins, at most %.1f um" $ports $port_bar $worst]
+}
+
 # ROUTING LAYERS
 # Signals stay on Metal1 to Metal5, and the grid uses TopMetal1 but never TopMetal2.
 set tech [ord::get_db_tech]

@@ -67,7 +67,17 @@ name="check_floorplan.tcl on 2_floorplan.odb"
 if inputs "$name" "$results/2_floorplan.odb" flow/config.mk; then
   ODB=$results/2_floorplan.odb CONFIG=flow/config.mk expect "$name" 300 "$work/floorplan_early.log" \
     '^FAIL [0-9]+ faults in the scan chains
+^FAIL [0-9]+ of [0-9]+ port registers more than 100.0 um from their pins
 ^FAIL [0-9]+ of [0-9]+ sliced flops missing
+^FLOORPLAN CHECK FAILED' \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+fi
+
+name="check_floorplan.tcl on 6_final.odb, SELFTEST=port"
+if inputs "$name" "$results/6_final.odb" flow/config.mk; then
+  ODB=$results/6_final.odb CONFIG=flow/config.mk SELFTEST=port expect "$name" 300 "$work/floorplan_port.log" \
+    '^SELFTEST .* moved 500 um
+^FAIL 1 of [0-9]+ port registers more than 100.0 um from their pins
 ^FLOORPLAN CHECK FAILED' \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 fi
@@ -98,6 +108,14 @@ name="layout_report.tcl SELFTEST=2"
 if inputs "$name" "$results/6_final.odb"; then
   ODB=$results/6_final.odb SELFTEST=2 expect "$name" 600 "$work/layout_wider.log" \
     '^FAIL die aspect [0-9.]+, width [0-9.]+ um misses 4 x
+^LAYOUT REPORT FAILED' \
+    openroad -exit -no_init -no_splash scripts/layout_report.tcl
+fi
+
+name="layout_report.tcl SELFTEST=3"
+if inputs "$name" "$results/6_final.odb"; then
+  ODB=$results/6_final.odb SELFTEST=3 expect "$name" 600 "$work/layout_cells.log" \
+    '^FAIL [0-9]+ standard cells, [0-9.]+ times the planned size of [0-9]+ \(at most 1\.10\)
 ^LAYOUT REPORT FAILED' \
     openroad -exit -no_init -no_splash scripts/layout_report.tcl
 fi
@@ -209,6 +227,23 @@ if inputs "$name" scripts/frame384.sh; then
     '^frame384: FAIL frame period [0-9]+ cycles exceeds 1700000
 ^frame384: output frame period [0-9]+ cycles' \
     scripts/frame384.sh
+fi
+
+# HAND-OFF VIEWS
+# A copy of the hand-off folder whose LEF is cut off halfway, the other views linked as they are.
+name="read_views.sh with a truncated LEF"
+handoff=$flow/handoff
+if inputs "$name" "$handoff/spf.lef" scripts/read_views.sh; then
+  copy=$work/handoff_truncated
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  ln -s "$handoff"/* "$copy/"
+  rm "$copy/spf.lef"
+  head -c $(( $(stat -c %s "$handoff/spf.lef") / 2 )) "$handoff/spf.lef" > "$copy/spf.lef"
+  READ_VIEWS_WORK=$work/handoff_truncated_read expect "$name" 1200 "$work/read_views.log" \
+    '^FAIL lef:
+^READ VIEWS FAILED' \
+    scripts/read_views.sh "$copy"
 fi
 
 seconds=$(( $(date +%s) - start ))
