@@ -108,7 +108,7 @@ SIGNOFF_J ?= 8
 PYTHON_EXE ?= python3
 
 .PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci check-final scan-shift \
-	clock-report layout-report own-checks signoff picture selftest-checks eco
+	clock-report layout-report size-report own-checks signoff picture selftest-checks eco
 
 model-check:
 	python3 scripts/model_selftest.py
@@ -175,6 +175,10 @@ clock-report: $(STAMPS)/eco.done
 
 layout-report: $(STAMPS)/eco.done
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
+
+# Cells by unit from synthesis and by class from the final database, for the specification's Size section
+size-report: $(STAMPS)/eco.done
+	ODB=$(FINAL_ODB) NETLIST=$(RESULTS)/1_2_yosys.v WORK=$(WORK)/size scripts/size_report.sh
 
 # Each own check on a bad input, which it must fail
 selftest-checks:

@@ -73,8 +73,10 @@ Findings
      - serious
      - SRAM clock pins clocked about 0.8 ns ahead of their input registers; residual hold repaired at both
        corners and counted
-     - open: placed timing models the early clock now; routed timing at both corners and the clock
-       report come with the clock tree and routing
+     - sign-off of the ECO's database (``runs/signoff.rst``, commit 7e4257c): routed hold at both
+       corners in both modes, worst +0.065 ns; ``scripts/clock_report.tcl`` on the same database: SRAM
+       clock pins 0.74 to 0.93 ns ahead of their registers at the slow corner, 0.36 to 0.44 ns at the
+       fast corner; the 150 hold cells left at SRAM inputs are counted in the specification's Size
    * - 9
      - An output skid buffer of 3 beats gives one beat every 4.67 cycles once the free-slot return is
        registered, and the turn takes 2,389 cycles.

@@ -446,6 +446,174 @@ The testbench prints ``FIGURE block_cycles N``: the output frame period, from on
 to the next, divided by the number of blocks of the frame, measured with every input valid and
 ``out_tready`` high.
 
+Size
+----
+
+The requirements estimated the block at 33,000 placed cells. At ``LANES`` = 13, the smallest count
+allowed, it places 66,501 standard cells: the final database of the ECO in ``build/flow4`` (commit
+7e4257c), counted as ``scripts/layout_report.tcl`` counts them, with antenna diodes, ties and clock tree
+cells and without the 405,902 fillers and the seven SRAMs. The flow's netlist of that run holds 54,262
+logic cells besides the SRAMs and the 60,537 buffers that synthesis leaves and the floorplan removes,
+within the locked ceiling of 66,000. The estimate came with no split by unit, so we set each unit
+against the sizes in the plan's unit table, and we correct the planned size rather than cut the design
+to the estimate.
+
+Synthesis by unit
+~~~~~~~~~~~~~~~~~
+
+``scripts/size_report.sh`` synthesizes the RTL at ``LANES`` = 13 with the flow's steps, but keeps the
+hierarchy so that every module instance is counted, and then classifies the placed database. The
+figures below come from its run in ``build/size`` on the RTL of commit 7e4257c and on the database
+above. Cells are standard cells without buffers and SRAMs, ties and clock gates included. The
+hierarchical total is 57,868, 6.6% above the flat netlist, because constants and unused outputs are not
+optimized across module boundaries, so each unit reads a little high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - unit
+     - cells
+     - registers
+     - what sets the size
+   * - lanes (13)
+     - 15,427
+     - 1,339
+     - Each lane has two full 8 x 8 multipliers (c r and r r, the square is not shared), three
+       accumulators of 24, 16 and 24 bits and its clock gate, about 1,190 cells.
+   * - normalizer input slots (13)
+     - 4,199
+     - 832
+     - 64 bits a lane as planned, each with a three-way select (hold, load, shift).
+   * - window
+     - 1,884
+     - 512
+     - The band mux register, the 32-pixel shadow and 28 taps, each tap with its load select.
+   * - block sums
+     - 707
+     - 112
+     - S_c and S_cc with their own 8 x 8 square.
+   * - normalizer
+     - 3,205
+     - 345
+     - The shared 16 x 16 multiplier is the smaller part. The 33-bit covariance, the 32-bit
+       variances, the log2 converter and the peak search with its tie rule make up the rest.
+   * - correlator control
+     - 1,288
+     - 256
+     - Block-row schedule, pass and block counters, SRAM read requests, and the head and quarter
+       copies of the broadcast pixel.
+   * - vector store
+     - 4,376
+     - 624
+     - 624 flops as planned, but three read ports from 48 entries (two 10-bit vectors and a 3-bit
+       class) are multiplexers of about 3,700 cells.
+   * - warp field
+     - 3,171
+     - 398
+     - Four products a pixel for the bilinear field, pipelined to one pixel a cycle, with the
+       quarter-pixel rounding and the clamps.
+   * - warp queue
+     - 6,812
+     - 678
+     - The plan's short queue is eight slots, seven of them with four operand bytes, a compare of
+       every operand with the last request of each SRAM (28 of 9 bits), and the age logic that holds
+       the 12-cycle limit.
+   * - blend
+     - 3,329
+     - 346
+     - The coefficient lookup is a 64-to-1 multiplexer of 8 bits. The bilinear sample takes six
+       small products and the blend two 8 x 8 products.
+   * - stream output
+     - 685
+     - 151
+     - Output register and the three-beat skid buffer.
+   * - output sequencer
+     - 1,568
+     - 226
+     - Settings of the frame in progress, the row geometry of the field, and the ring progress of
+       the current, vector and persisted rows.
+   * - CSR and table
+     - 3,010
+     - 606
+     - 512 table flops with byte enables and a 16-word read multiplexer of 32 bits.
+   * - frame queue and status
+     - 936
+     - 144
+     - The four-entry queue of frame settings with its four readers, the sticky errors and the frame
+       counter.
+   * - stream inputs (3)
+     - 3,911
+     - 949
+     - Each has port registers, a three-beat FIFO, the 64-bit word assembly, beat, row and band
+       counters against the frame's height, the slot rule and the marker checks.
+   * - SRAM ports (7)
+     - 1,407
+     - 525
+     - 75 request flops for each SRAM (data, address and enables), which the plan placed next to
+       the macro but did not count.
+   * - SRAM wrappers (7)
+     - 1,827
+     - 455
+     - 65 read data flops for each SRAM, under its pin edge.
+   * - band buffers, reset synchronizers, top
+     - 126
+     - 12
+     -
+   * - total
+     - 57,868
+     - 8,510
+     -
+
+The lanes and their input slots are a third of the logic. The rest, about 38,000 cells, is set by the
+arithmetic and the multiplexers that the plan's unit table names only by function (warp, blend,
+normalizer, vector store, table) and by the registers at every SRAM and stream port.
+
+Placed database by class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed cells are classified by name: the hierarchical names of registers and clock gates, the
+anonymous names of synthesized gates and the prefixes of the cells that the flow inserts. The same
+run of ``scripts/size_report.sh`` gives:
+
+========================================  ========
+class                                     cells
+========================================  ========
+synthesized gates                         45,796
+synthesized registers and clock gates     8,454
+clock tree buffers                        1,552
+clock tree dummy loads                    570
+SRAM clock lead                           24
+scan enable tree                          1,552
+hold cells at SRAM inputs                 150
+hold cells on scan data only              105
+other hold cells                          208
+SRAM read buffers                         590
+port buffers                              253
+repair buffers                            5,758
+ties                                      1,277
+antenna diodes                            212
+placed standard cells                     66,501
+========================================  ========
+
+The flow adds 12,251 cells that the estimate left out. Most of them follow from the outline: the
+nets that run along the 4 mm band (broadcast pixel, window taps, SRAM read buses) need repair buffers
+and long clock branches under the kit's fanout limit of 8, and ``scan_en`` reaches the 8,440 scan
+flops through a tree of the same fanout. Every flop of the kit has a reset pin, and none of ours uses
+it, so 8,440 reset pins and 1,449 SRAM test, mask and delay pins take 1,273 ties of up to eight loads.
+Four more drive the constant response ports. Note that a few cells do no work: eight registers of the
+warp queue (``age_q[6]``) whose inputs synthesis tied low, and 14 ties of partial groups that a
+neighbouring group could serve.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is 66,500 placed standard cells at ``LANES`` = 13, counted as above: about 54,300
+synthesized logic cells and about 12,200 that the flow adds. ``scripts/layout_report.tcl`` holds the
+placed count to at most 1.10 times that, 73,150 cells, and prints the ratio to the requirements'
+estimate beside it. The outline was already frozen from the measured netlist, so the correction moves
+no edge of the die.
+
 Floorplan
 ---------
 

@@ -42,7 +42,24 @@ if {$lanes < 13 || $lanes > 21} {
 # TAP ORDER
 # Synthesis may keep the window as tap_q[k][b] or turn it into a memory of wider words, so the order
 # is taken from the shift itself: tap 0 feeds no other tap, and tap k+1 feeds tap k. The bit is the
-# last index within its byte.
+# last index within its byte. Buffers and delay cells are looked through and scan data pins left
+# out, so that the order is also found in the repaired and stitched netlist of the hand-off.
+proc net_sinks {net} {
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink getIoType] ne "INPUT" || [[$sink getMTerm] getName] eq "SCD"} continue
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm X]
+    if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[net_sinks [$output getNet]]
+    } else {
+      lappend sinks $sink
+    }
+  }
+  return $sinks
+}
+
 proc clocked_sinks {inst depth} {
   set found {}
   set front [list $inst]
@@ -53,7 +70,7 @@ proc clocked_sinks {inst depth} {
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
         if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach sink [$net getITerms] {
+        foreach sink [net_sinks $net] {
           set other [$sink getInst]
           if {[dict exists $seen [$other getName]]} continue
           dict set seen [$other getName] 1

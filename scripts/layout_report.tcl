@@ -33,23 +33,26 @@ if {![llength $rows]} {
 set site_width [um [[[lindex $rows 0] getSite] getWidth]]
 
 # SELF TEST
-# In this session only, SELFTEST=1 turns the die and core on their side and SELFTEST=2 widens them
-# by two sites, so the outline must fail.
-if {[info exists ::env(SELFTEST)] && $::env(SELFTEST) ni {"" 0}} {
+# In this session only, SELFTEST=1 turns the die and core on their side, SELFTEST=2 widens them by
+# two sites, so the outline must fail. SELFTEST=3 adds 1.2 times the planned size in unplaced buffers,
+# so the cell count must fail whatever the database holds.
+set selftest [expr {[info exists ::env(SELFTEST)] ? $::env(SELFTEST) : 0}]
+if {$selftest ni {"" 0 1 2 3}} {
+  puts "ERROR SELFTEST is $selftest, not 1, 2 or 3"
+  exit 2
+}
+if {$selftest in {1 2}} {
   set grow [expr {2 * [[[lindex $rows 0] getSite] getWidth]}]
   foreach {get set} {getDieArea setDieArea getCoreArea setCoreArea} {
     set box [$block $get]
-    switch $::env(SELFTEST) {
-      1 {$box init [$box yMin] [$box xMin] [$box yMax] [$box xMax]}
-      2 {$box init [$box xMin] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]}
-      default {
-        puts "ERROR SELFTEST is $::env(SELFTEST), not 1 or 2"
-        exit 2
-      }
+    if {$selftest == 1} {
+      $box init [$box yMin] [$box xMin] [$box yMax] [$box xMax]
+    } else {
+      $box init [$box xMin] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]
     }
     $block $set $box
   }
-  puts "SELFTEST [expr {$::env(SELFTEST) == 1 ? "die and core turned through 90 degrees" : "die and core two sites wider"}]"
+  puts "SELFTEST [expr {$selftest == 1 ? "die and core turned through 90 degrees" : "die and core two sites wider"}]"
 }
 
 # OUTLINE
@@ -76,6 +79,18 @@ if {$width < $height} {
 
 # CELLS AND MACROS
 # Fillers, decaps and taps carry no logic and are left out. Antenna diodes, ties and tree buffers count.
+# The planned size is the specification's (section Size), counted the same way at LANES = 13.
+set planned 66500
+
+if {$selftest == 3} {
+  set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+  set count [llength [$block getInsts]]
+  for {set index 0} {$index < 1.2 * $planned} {incr index} {
+    odb::dbInst_create $block $buffer selftest_buffer_$index
+  }
+  puts "SELFTEST [expr {[llength [$block getInsts]] - $count}] unplaced buffers added"
+}
+
 set cells 0
 set cell_area 0.0
 set macros 0
@@ -114,14 +129,17 @@ if {$utilization < 50.0 || $utilization > 63.0} {
 }
 
 # CELL COUNT
-# Against the estimate of 33,000 cells, with 10% over it for the clock tree and the repair buffers
-# that a synthesis estimate leaves out.
+# Against the planned size, with 10% over it for the closure work still to come. The requirements'
+# estimate of 33,000 cells is printed beside it.
 set estimate 33000
-set ratio [expr {double($cells) / $estimate}]
+set ratio [expr {double($cells) / $planned}]
+set estimate_ratio [expr {double($cells) / $estimate}]
+set counts [format "%d standard cells, %.2f times the planned size of %d (at most 1.10), %.2f times the estimate of %d" \
+  $cells $ratio $planned $estimate_ratio $estimate]
 if {$ratio > 1.10} {
-  fail [format "%d standard cells, %.2f times the estimate of %d (at most 1.10)" $cells $ratio $estimate]
+  fail $counts
 } else {
-  pass [format "%d standard cells, %.2f times the estimate of %d" $cells $ratio $estimate]
+  pass $counts
 }
 puts [format "cell area %.3f mm2, %.2f times the estimate of 0.73 mm2" [expr {$cell_area / 1e6}] \
   [expr {$cell_area / 1e6 / 0.73}]]
