@@ -502,6 +502,20 @@ def case_enables():
     return session, check
 
 
+def case_count():
+    # Twelve untracked 16-row frames in one session, so that FRAME_COUNT reaches a value with bit 3 set.
+    rng = np.random.default_rng(2020)
+    scene = SpeckleScene(rng, 16)
+    count = 12
+    session = dma_session(moving_frames(scene, count, amplitude=1.0), [setting(16, track_en=False)] * count,
+                          plausible_table())
+
+    def check(result):
+        require(len(result["frames"]) == count and count & 8, f"count: {len(result['frames'])} frames")
+        require(not any(frame["start"] for frame in result["frames"][1:]), "count: a start frame after the first")
+    return session, check
+
+
 def case_prevlag():
     # Rows 0 to 7 sample up to row y + 8 and rows 24 to 31 down to row y - 8.
     rng = np.random.default_rng(1414)
@@ -628,6 +642,7 @@ CASES = {
                                       ("prev", "tlast", 0, 11, 5)],
                                model.CUR_FRAME_START | model.REF_ROW_LENGTH | model.PREV_ROW_LENGTH),
     "prevlag": case_prevlag,
+    "count": case_count,
     "reflag": case_reflag,
     "reset_a": case_reset(1111, 3),
     "reset_b": case_reset(1212, 2, rows=32),

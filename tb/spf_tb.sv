@@ -10,6 +10,9 @@ module spf_tb;
   localparam int  ROW_CYCLES = 267;       // output row of the worst field, row start included
   localparam int  CUT_BEAT = 26 * 64 + 17; // ref beat of the last ref frame at which reset_clk cuts a session
   localparam int  LAG_FRAME = 5;          // reflag: first cur frame offered while ref lags
+  localparam int  BLOCK_LIMIT = 4500;     // cycles a block, the specification's throughput
+  localparam int  SWEEP_BEAT = 48;        // first beat of a row at which a swept stall starts
+  localparam int  SWEEP_CYCLES = 7;       // shortest swept stall
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_FRAME_ROWS = 8'h04;
@@ -25,6 +28,8 @@ module spf_tb;
   real    period_ns;
   int     idle_percent;
   int     stall_percent;
+  logic   stall_sweep;                  // one out_ stall a row, walked over the row end
+  int     sweep_session;                // session that runs with swept stalls alone
   int     gap_cycles;
   logic   print_figure;
   longint watchdog_cycles;
@@ -156,6 +161,7 @@ module spf_tb;
   int          stall_left;
   int          stalled_cycles;            // cycles with out_tvalid high and out_tready low
   longint      row_start_cycle;           // first beat of the row before
+  int          row_stalled;               // stalled cycles since then
   int          row_period_max;
   logic [3:0]  rst_samples;
   logic [3:0]  axil_rst_samples;
@@ -414,6 +420,7 @@ module spf_tb;
       out_stalled <= 1'b0;
       stall_left <= 0;
       stalled_cycles <= 0;
+      row_stalled <= 0;
       row_period_max <= 0;
       sink_random <= seed ^ 32'h510e_527f | 32'h1;
     end else if (checking) begin
@@ -429,15 +436,17 @@ module spf_tb;
         // Row time
         // A row is timed from its first beat to the first beat of the next row, which takes in one row
         // start. The worst field sets the figure, so it holds for every row, except in runs with idle
-        // inputs, a paced prev stream or output stalls.
+        // inputs, a paced prev stream or random output stalls. A swept stall only stops beats from
+        // starting, so its stalled cycles are taken off the row time.
         if (out_index % 64 == 0) begin
           row_start_cycle <= cycle;
+          row_stalled <= 0;
           if (row_timed(out_index)) begin
-            if (cycle - row_start_cycle > longint'(ROW_CYCLES))
-              note_error($sformatf("out_ row before beat %0d took %0d cycles, first beat to first beat, more than %0d",
-                                   out_index, cycle - row_start_cycle, ROW_CYCLES));
-            if (int'(cycle - row_start_cycle) > row_period_max)
-              row_period_max <= int'(cycle - row_start_cycle);
+            if (cycle - row_start_cycle - longint'(row_stalled) > longint'(ROW_CYCLES))
+              note_error($sformatf("out_ row before beat %0d took %0d cycles with %0d stalled, first beat to first beat, more than %0d",
+                                   out_index, cycle - row_start_cycle, row_stalled, ROW_CYCLES));
+            if (int'(cycle - row_start_cycle) - row_stalled > row_period_max)
+              row_period_max <= int'(cycle - row_start_cycle) - row_stalled;
           end
         end
 
@@ -454,8 +463,10 @@ module spf_tb;
         out_index <= out_index + 1;
       end
       out_stalled <= out_tvalid && !out_tready && !clk_settling;
-      if (out_tvalid && !out_tready)
+      if (out_tvalid && !out_tready) begin
         stalled_cycles <= stalled_cycles + 1;
+        row_stalled <= row_stalled + 1;
+      end
       out_held <= {out_tuser, out_tlast, out_tdata};
       sink_random <= shuffle(sink_random);
 
@@ -464,6 +475,14 @@ module spf_tb;
         stall_left <= stall_left - 1;
       else if (int'(sink_random % 100) < stall_percent)
         stall_left <= 1 + int'(sink_random[31:16] % 48);
+
+      // Swept stalls
+      // Row r stalls for 7 + r mod 2 cycles from its beat 48 + (r / 2) mod 16. Some of these hold the
+      // last beat of a row until the next row's first pixels reach the warp queue, so that they enter it
+      // while that beat launches.
+      if (stall_sweep && out_tvalid && out_tready && !clk_quiet
+          && out_index % 64 == SWEEP_BEAT + (out_index / 128) % 16)
+        stall_left <= SWEEP_CYCLES + (out_index / 64) % 2;
     end
     out_tready <= stall_left == 0;
   end
@@ -502,6 +521,39 @@ module spf_tb;
       if (prev_tvalid && !prev_tready && prev_position > prev_frame_base[0]
           && prev_position < prev_frame_base[0] + rate_beats(32))
         note_error($sformatf("prev_ held beat %0d of its first frame", prev_position - prev_frame_base[0]));
+    end
+  end
+
+  // PREV SLOT RULE
+  // Prev row g may be written once the output has reached row g - 32 + 9, counted from the session's
+  // first paired frame. The design frees the slot a row later, because the row before is still in the
+  // warp, so a held beat is an error only once the output has begun row g - 32 + 12. The prev source
+  // runs ahead of the output in these runs, so this checks that the output frees prev rows in time.
+  localparam int PREV_SLOT_ROWS = 12;
+
+  function automatic int side_frame_of(input int position);
+    int side;
+    side = 0;
+    while (side + 1 < side_frames && prev_frame_base[side + 1] <= position)
+      side++;
+    return side;
+  endfunction
+
+  always @(posedge clk) begin
+    int frame;
+    int out_row;
+    int held_row;
+    if (checking && !sink_restart && !clk_settling && idle_percent == 0 && gap_cycles == 0 && !ref_lagging
+        && !prev_paced && expected_status == 0 && out_index < out_count && side_frames > 0
+        && prev_tvalid && !prev_tready && prev_position >= prev_frame_base[0]
+        && prev_position < prev_frame_base[side_frames]) begin
+      frame = frame_of(out_index);
+      held_row = (prev_position - prev_frame_base[0]) / 64;
+      out_row = (prev_frame_base[side_before[frame]] - prev_frame_base[0]) / 64
+                + (out_index - out_frame_base[frame]) / 64;
+      if (!frame_is_start[frame] && cur_position > cur_frame_base[side_frame_owner[side_frame_of(prev_position)]]
+          && out_row >= held_row - 32 + PREV_SLOT_ROWS)
+        note_error($sformatf("prev_ held row %0d of the session with the output at its row %0d", held_row, out_row));
     end
   end
 
@@ -1170,6 +1222,13 @@ module spf_tb;
         block_cycles = int'((period + longint'(blocks) - 1) / longint'(blocks));
         $display("output frame period %0d cycles over %0d blocks", period, blocks);
         $display("FIGURE block_cycles %0d", block_cycles);
+
+        // Throughput at the largest frame, 384 blocks at 384 rows
+        $display("throughput: %0d cycles a block, %0d cycles a 384-row frame, %0.1f frames/s at %0.1f MHz",
+                 block_cycles, 384 * block_cycles, 1.0e9 / (period_ns * 384.0 * real'(block_cycles)),
+                 1.0e3 / period_ns);
+        if (block_cycles > BLOCK_LIMIT)
+          note_error($sformatf("%0d cycles a block, more than %0d", block_cycles, BLOCK_LIMIT));
       end
     end
     $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, longest row period %0d cycles, %0d mismatches, %0d errors",
@@ -1229,6 +1288,8 @@ module spf_tb;
       seed = 1;
     idle_percent = 0;
     stall_percent = 0;
+    stall_sweep = 1'b0;
+    sweep_session = -1;
     gap_cycles = 0;
     print_figure = 1'b0;
     hook_frame = -1;
@@ -1238,12 +1299,14 @@ module spf_tb;
         print_figure = 1'b1;
       end
       "stalls": begin
-        session_cases = '{"workload", "prevlag"};
+        session_cases = '{"workload", "prevlag", "workload"};
         idle_percent = 25;
         stall_percent = 10;
+        sweep_session = 2;
       end
       "reset_clk": session_cases = '{"reset_b", "reset_c", "reset_b"};
-      "reset_axil", "csr": session_cases = '{"reset_a"};
+      "reset_axil": session_cases = '{"reset_a"};
+      "csr": session_cases = '{"reset_a", "count"};
       "heights": session_cases = '{test_name};
       "enables": session_cases = '{"enables", "reflag"};
       "malformed": session_cases = '{"malformed", "markers_a", "markers_b"};
@@ -1298,6 +1361,11 @@ module spf_tb;
       finish_session();
       hook_frame = -1;
       for (int index = 1; index < session_cases.size(); index++) begin
+        if (index == sweep_session) begin
+          idle_percent = 0;
+          stall_percent = 0;
+          stall_sweep = 1'b1;
+        end
         clk_reset(session_cases[index], 1'b0, 1'b0);
         finish_session();
       end
