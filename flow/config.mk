@@ -62,10 +62,15 @@ export POST_GLOBAL_PLACE_TCL = $(SPF_ROOT)/flow/port_release.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(SPF_ROOT)/flow/place.tcl
 export PLACE_DENSITY = 0.62
+# Placement meets setup after its repair with the fitted estimates (0.00 ns at 3_4 in the fourth
+# route), so the slower timing-driven mode buys nothing here.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Global route's estimates read setup 0.12 ns worse than extraction on average (runs/correlation.rst),
+# so repair that aims at zero keeps that much in hand. Hold repair may not take a path's estimated
+# setup slack below the same zero either.
 export SETUP_SLACK_MARGIN = 0.0
 # Repair aims below the Liberty limits, since the extracted wires at the slow corner load the long
 # nets up to 40% more than the estimates that repair works from. An SRAM input's slew limit is

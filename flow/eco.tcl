@@ -22,7 +22,7 @@ source $::env(SPF_ROOT)/flow/pre_grt.tcl
 global_route -start_incremental
 
 # STATE BEFORE THE EDITS
-# A net keeps its wires unless its pins changed or moved, so the router redoes only what changed.
+# The nets whose pins change or move are counted for the log.
 proc net_signature {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
@@ -108,11 +108,22 @@ foreach net [$block getNets] {
     }
   }
   if {$changed} {
-    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::report "Rerouting $rerouted nets."
+utl::report "The edits changed $rerouted nets."
+
+# Read back into the detailed router, the wires of some unchanged nets (port nets at their pins, ties
+# at the SRAM pins) stopped it with DRT-1010, a diagonal step between two paths of one net, although
+# the database holds none. Every net is therefore routed again along the global routes that the
+# database keeps.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+utl::report "Routing all $destroyed nets again."
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
