@@ -203,9 +203,10 @@ own-checks: $(STAMPS)/eco.done
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 signoff: $(STAMPS)/eco.done
 	@status=0; \
-	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) || status=1; \
+	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

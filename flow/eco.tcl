@@ -84,9 +84,12 @@ foreach net [$block getNets] {
 utl::report "Added $repeaters clock repeaters."
 
 # REPAIR
-# Electrical limits first, then setup and hold at both corners, against sign-off's parasitics. The
-# nets that repair makes have the fitted estimates only, so the margins keep a little in hand.
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# Electrical limits first, then setup and hold at both corners, against sign-off's parasitics. Repair
+# knows nothing of the wires of the nets that it makes (EST-0027), so it aims at the limits themselves
+# and touches only the nets that break them. With the flow's margins it buffered 61 nets of the fourth
+# route, and its long-wire buffers came out at up to 480 fF where the routed database had 328 fF at
+# worst.
+repair_design -cap_margin 0 -slew_margin 0
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
