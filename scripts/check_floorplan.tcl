@@ -198,12 +198,12 @@ if {$unplaced || $misplaced} {
 
 # PORT REGISTERS
 # Every stream and CSR port is registered next to its pin: the first flop behind an input, looking
-# through buffers, and the flop that drives an output sit within 100 um of the pin.
+# through buffers and hold delay cells, and the flop that drives an output sit within 100 um of the pin.
 proc is_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
 proc is_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 set port_bar 100.0
 set far 0
