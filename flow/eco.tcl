@@ -89,9 +89,77 @@ utl::report "Added $repeaters clock repeaters."
 # and touches only the nets that break them. With the flow's margins it buffered 61 nets of the fourth
 # route, and its long-wire buffers came out at up to 480 fF where the routed database had 328 fF at
 # worst.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 repair_design -cap_margin 0 -slew_margin 0
+
+# DRIVERS OVER THE CAPACITANCE LIMIT
+# repair_design counts the drivers whose extracted load breaks the limit but leaves those whose net it
+# can't rebuffer without wire estimates. They are taken two sizes up, where the kit's limit is two or
+# four times higher, or get a strong buffer beside them where no larger cell of their function exists.
+proc stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells ${base}_*] {
+    if {![regexp {_(\d+)$} [get_name $cell] -> other] || [get_name $cell] ne "${base}_$other"} continue
+    if {$other > $size && ($best eq "" || $other < $best_size) && ![get_property $cell dont_use]} {
+      set best [get_name $cell]
+      set best_size $other
+    }
+  }
+  return $best
+}
+report_check_types -max_capacitance -violators -digits 3 > $::env(RESULTS_DIR)/eco_capacitance.rpt
+set file [open $::env(RESULTS_DIR)/eco_capacitance.rpt]
+set upsized 0
+set buffered 0
+set seen [dict create]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 981 "No instance $name for a capacitance violation."
+  }
+  set master [[$inst getMaster] getName]
+  set target $master
+  for {set step 0} {$step < 2 && [stronger $target] ne ""} {incr step} {
+    set target [stronger $target]
+  }
+  if {$target ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr upsized
+  } else {
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[[$inst findITerm $pin] getNet] getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+      -buffer_name eco_capacitance_$buffered -net_name eco_capacitance_$buffered
+    incr buffered
+  }
+}
+close $file
+utl::report "Capacitance: $upsized drivers sized up, $buffered buffered."
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+
+# The small buffers that repair made drive wires that it could not see, and one came out at 326 fF
+# against its 300 fF limit, so they take the size whose limit is 1.2 pF.
+set resized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr resized
+  }
+}
+utl::report "New buffers sized up: $resized"
 detailed_placement
 check_placement -verbose
 global_connect
