@@ -147,8 +147,6 @@ while {[gets $file line] >= 0} {
 }
 close $file
 utl::report "Capacitance: $upsized drivers sized up, $buffered buffered."
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
 # The small buffers that repair made drive wires that it could not see, and one came out at 326 fF
 # against its 300 fF limit, so they take the size whose limit is 1.2 pF.
@@ -160,6 +158,12 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "New buffers sized up: $resized"
+
+# Routing everything again costs up to 0.03 ns of setup, and sized-up drivers load their inputs
+# more, so setup repair aims at 0.2 ns.
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
+
 detailed_placement
 check_placement -verbose
 global_connect
