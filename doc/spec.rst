@@ -456,7 +456,8 @@ cells and without the 405,902 fillers and the seven SRAMs. The flow's netlist of
 logic cells besides the SRAMs and the 60,537 buffers that synthesis leaves and the floorplan removes,
 within the locked ceiling of 66,000. The estimate came with no split by unit, so we set each unit
 against the sizes in the plan's unit table, and we correct the planned size rather than cut the design
-to the estimate.
+to the estimate. The release database (commit 4228c89) places 66,040 cells by the same count, with
+54,250 logic cells after synthesis, and the tables below keep the figures of the run that made them.
 
 Synthesis by unit
 ~~~~~~~~~~~~~~~~~

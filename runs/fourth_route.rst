@@ -82,6 +82,58 @@ Runs
   (TNS -0.15 ns), hold +0.050 ns at the fast corner, 47 capacitance and 37 slew violations in the
   ECO's first count.
 
+ECO
+---
+
+The routed base database missed setup by 0.084 ns, and six drivers were over the 300 fF limit at
+worst by 28 fF, on the layout timed as sign-off times it. The ECO took four rounds:
+
+=====  ==========================================  ==========  ========  ==============================
+round  change                                      setup, ns   hold, ns  capacitance
+=====  ==========================================  ==========  ========  ==============================
+1      margins of the flow, changed nets rerouted  stopped     stopped   DRT-1010 on unchanged nets
+2      every net routed again                      +0.125      +0.050    12 pins over, 480 fF at worst
+3      repair at the limits themselves             +0.071      +0.042    8 pins over, 327 fF at worst
+4      drivers over the limit sized up             -0.015      met       every limit met
+5      own buffers sized before setup repair,      +0.103      +0.048    every limit met
+       which aims at 0.2 ns
+=====  ==========================================  ==========  ========  ==============================
+
+Round 1 stopped in the detailed router::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 704.34) end=(0.96, 703.92), layer Metal3 on net csr_rdata[8]
+
+on 30 nets (port nets at their pins, ties at the SRAM pins, one SRAM clock net) whose wires the ECO had
+not touched. Their wires in the database hold no diagonal step; the router misreads two paths of one
+net as one. Every net is now routed again along the global routes kept in the database, which took
+the ECO from about 10 to about 35 minutes with two antenna rounds.
+
+Round 2 was signed off in full (``build/signoff/spf6``). Setup, hold and 27 more checks passed, but
+repair with the flow's margins had buffered 61 nets without wire estimates (``EST-0027``), and its
+long-wire buffers broke the limits::
+
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst wire8346/X 480.4 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 13 pins over; worst u_bufs.u_ref_in.port_data_q[13]_reg/SCD 3.087 ns (at most 2.507)
+
+Round 3 repaired only what broke the limits. Slew then passed, but repair counted the six drivers and
+left them, and one of its own fanout buffers came out at 326 fF::
+
+   fail capacitance/func/slow_1p08V_125C: 8 pins over; worst _163116_/Y 327.2 fF (at most 300), fanout8320/X 326 fF (at most 300)
+
+The six drivers are small gates that drive four loads over 1.2 mm, and a ``ref_`` FIFO flop at 604 fF
+against its 600 fF. Round 4 takes such drivers two sizes up (the kit's limit doubles with each size),
+buffers a flop that has no larger size with a ``sg13g2_buf_4`` beside it, and gives repair's own small
+buffers the size with a 1.2 pF limit. In a session on the routed database, the six drivers then meet
+the limit. Rounds 4 and 5 ran in the release build (``make signoff`` in a clean checkout). Round 4's
+sign-off run met every electrical limit (19 of 19 items) and missed setup on one path::
+
+   fail setup/func/slow_1p08V_125C: -0.015375 ns (at least 0), u_outp.u_warp.u_queue.request_tag_q[0][2]_reg/Q to u_outp.u_warp.u_queue.row_q[0][7]_reg/D; 1 of 17421 endpoints miss
+
+Its buffers were sized up after setup repair, and routing every net again had cost round 3 another
+0.03 ns against the 0.1 ns that repair aimed at. Round 5 sizes them first and aims at 0.2 ns. The
+session read +0.194 ns after repair and sign-off +0.103 ns after routing. Its sign-off run reads
+SIGNOFF PASS (``runs/signoff.rst``).
+
 While this run was in its ECO, an edit to ``flow/config.mk`` (comments) changed the synthesis stamp,
 and the next ``make eco`` started the whole flow again. It was stopped after placement, before the
 routed database was touched, and the ECO was run on that database by the same commands.

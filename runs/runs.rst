@@ -27,4 +27,12 @@ third route                       routed   -1.14     -6.07     +0.02    0       
 third route, ECO 1                eco      -0.13     -1.47     +0.06    0         n/a   n/a           n/a     22b5823
 third route, ECO 2                eco      +0.13     0.00      +0.06    0         0     1,114,834     66,319  8357d43
 third route, ECO 3                eco      -0.19     -0.49     +0.065    0         0     1,116,000     66,501  7e4257c
+fourth route, failed at cts       cts      n/a       n/a       n/a      n/a       n/a   n/a           n/a     ea84951
+fourth route                      grt      +0.04     0.00      +0.08    0         n/a   n/a           n/a     6a78826
+fourth route                      routed   -0.08     -0.15     +0.050   0         n/a   n/a           n/a     6a78826
+fourth route, ECO 1               eco      stopped   n/a       n/a      n/a       n/a   n/a           n/a     0f4988d
+fourth route, ECO 2               eco      +0.125    0.00      +0.050   0         0     1,110,900     66,091  5273055
+fourth route, ECO 3               eco      +0.071    0.00      +0.042   0         n/a   n/a           n/a     cf9ae15
+fourth route, ECO 4               eco      -0.015    0.00      met      0         n/a   n/a           n/a     cd5c6b7
+fourth route, ECO 5 (release)     eco      +0.103    0.00      +0.048   0         0     1,110,589     66,040  4228c89
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

@@ -1,16 +1,16 @@
 name,figure,value
 spf,bench_block_cycles,4422
-spf,cell_area_um2,1.11595e+06
+spf,cell_area_um2,1.11059e+06
 spf,core_area_um2,3.7692e+06
 spf,die_area_um2,3.9535e+06
-spf,excepted_endpoints,1112
+spf,excepted_endpoints,1128
 spf,exceptions,11
 spf,frames_per_second_384_rows,67.7248
-spf,hold_slack_ns,0.064879
+spf,hold_slack_ns,0.047575
 spf,max_delays_ns,33.05
 spf,period_ns,8.695
-spf,power_mw,86.0435
-spf,setup_slack_ns,-0.186257
+spf,power_mw,85.2623
+spf,setup_slack_ns,0.102558
 spf,synth_cells,114799
-spf,timed_endpoints,35007
-spf,wire_length_um,3.62552e+06
+spf,timed_endpoints,35015
+spf,wire_length_um,3.71999e+06
