@@ -60,9 +60,20 @@ utl::report "Replaced [llength $swapped] hold cells on failing setup paths by bu
 report_worst_slack -max
 report_worst_slack -min
 
+# GATED BRANCHES ON THE ROUTED TREE
+# A branch whose registers routing moved more than 0.14 ns from the mean of clk gets a tap of the
+# right latency (flow/clock_align.tcl), so that the skew stays within 0.28 ns where the routed tree's
+# free registers allow; repair below then times the moved branches.
+source $::env(SPF_ROOT)/flow/clock_align.tcl
+::spf_align::report_spread "Clock tree as routed"
+utl::report "Moved [::spf_align::align clk 0.28 400.0] clock gate taps on the routed tree."
+
 # LONG CLOCK LEAVES
 # A register placed far from the rest of its gated branch missed the 150 ps clock slew at the end of
-# a 1.1 mm leaf wire, so a clock leaf longer than 500 um gets a repeater halfway.
+# a 1.1 mm leaf wire, so a register's clock wire longer than 500 um gets a repeater halfway. A clock
+# gate's is left: its input may take 2.5 ns of slew, sign-off's clock slew counts the registers' pins,
+# and a repeater there made the branches of lanes 8 to 12 and their slots, whose gates the tree stage
+# had moved up to nodes 0.5 to 1 mm away, about 0.1 ns late in the second release 1.2 run.
 set dbu [$block getDefUnits]
 set repeaters 0
 foreach net [$block getNets] {
@@ -72,6 +83,7 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[[$iterm getInst] findITerm Q] eq "NULL"} continue
     lassign [$iterm getAvgXY] found sink_x sink_y
     if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) < 500 * $dbu} continue
     set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
@@ -114,52 +126,75 @@ proc stronger {master} {
   return $best
 }
 
+# Drivers over the slow corner's limit with the capacitance of the extracted spef taken scale times
+# higher, as {instance pin} pairs
+proc capacitance_violators {spef scale report} {
+  set margin_spef [file rootname $spef].margin.spef
+  exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $margin_spef
+  if {[exec grep -c "^\\*C_UNIT $scale PF" $margin_spef] != 1} {
+    utl::error FLW 985 "$margin_spef has no capacitance unit line to scale."
+  }
+  read_spef -corner slow $margin_spef
+  report_check_types -max_capacitance -violators -digits 3 > $report
+  read_spef -corner slow [file rootname $spef].slow.spef
+  file delete $margin_spef
+  set file [open $report]
+  set found {}
+  set seen [dict create]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    lappend found [list $name $pin]
+  }
+  close $file
+  return $found
+}
+
+# Each driver goes two sizes up, or gets a strong buffer beside it where no larger cell of its
+# function exists. Returns the numbers sized up and buffered and the instances changed or added.
+proc mend_capacitance {violators prefix} {
+  set block [ord::get_db_block]
+  set upsized 0
+  set buffered 0
+  set changed {}
+  foreach violator $violators {
+    lassign $violator name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 981 "No instance $name for a capacitance violation."
+    }
+    set master [[$inst getMaster] getName]
+    set target $master
+    for {set step 0} {$step < 2 && [stronger $target] ne ""} {incr step} {
+      set target [stronger $target]
+    }
+    lappend changed [$inst getName]
+    if {$target ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr upsized
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -net [[[$inst findITerm $pin] getNet] getName] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+        -buffer_name ${prefix}_$buffered -net_name ${prefix}_$buffered
+      lappend changed ${prefix}_$buffered
+      incr buffered
+    }
+  }
+  return [list $upsized $buffered $changed]
+}
+
 # Routing every net again below moves each extracted load by up to 9%: a driver within its limit here
 # came out at 308 fF against its 300 fF after it, and an sg13g2_inv_1 of the gated release at 302 fF
 # from under 278 fF. The drivers are therefore judged with the slow corner's capacitance taken 15%
 # higher, and the parasitics are read back as they were.
 set start_spef $::env(RESULTS_DIR)/6_eco_start.spef
-set margin_spef [file rootname $start_spef].margin.spef
-exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT 1.2880 PF/" $start_spef > $margin_spef
-if {[exec grep -c "^\\*C_UNIT 1.2880 PF" $margin_spef] != 1} {
-  utl::error FLW 985 "$margin_spef has no capacitance unit line to scale."
-}
-read_spef -corner slow $margin_spef
-report_check_types -max_capacitance -violators -digits 3 > $::env(RESULTS_DIR)/eco_capacitance.rpt
-read_spef -corner slow [file rootname $start_spef].slow.spef
-file delete $margin_spef
-set file [open $::env(RESULTS_DIR)/eco_capacitance.rpt]
-set upsized 0
-set buffered 0
-set seen [dict create]
-while {[gets $file line] >= 0} {
-  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-  if {[dict exists $seen $name]} continue
-  dict set seen $name 1
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 981 "No instance $name for a capacitance violation."
-  }
-  set master [[$inst getMaster] getName]
-  set target $master
-  for {set step 0} {$step < 2 && [stronger $target] ne ""} {incr step} {
-    set target [stronger $target]
-  }
-  if {$target ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    incr upsized
-  } else {
-    lassign [$inst getLocation] x y
-    insert_buffer -net [[[$inst findITerm $pin] getNet] getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
-      -buffer_name eco_capacitance_$buffered -net_name eco_capacitance_$buffered
-    incr buffered
-  }
-}
-close $file
+lassign [mend_capacitance [capacitance_violators $start_spef 1.2880 $::env(RESULTS_DIR)/eco_capacitance.rpt] \
+  eco_capacitance] upsized buffered
 utl::report "Capacitance: $upsized drivers sized up, $buffered buffered."
 
 # The small buffers that repair made drive wires that it could not see, and one came out at 326 fF
@@ -222,6 +257,73 @@ detailed_route {*}$route_args
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+
+# SECOND CAPACITANCE ROUND
+# The margin above does not bound every load: a flop's grew by over 15% in the reroute, to 312.1 fF
+# against its 300 fF, in the fourth release 1.2 run. The routed result is extracted again and judged
+# with 5% margin, since now only the nets of the mended drivers are routed again. The other cells are
+# locked while the new and resized ones are legalised, so no other net moves, and the round repeats
+# once if its own routing left a driver over.
+for {set round 1} {$round <= 2} {incr round} {
+  set round_spef $::env(RESULTS_DIR)/6_eco_round$round.spef
+  spf_extract $round_spef
+  ::spf_align::report_spread "Clock tree in capacitance round $round"
+  set violators [capacitance_violators $round_spef 1.176 $::env(RESULTS_DIR)/eco_capacitance_round$round.rpt]
+  utl::report "Capacitance round $round: [llength $violators] drivers within 5% of the limit or over it."
+  if {![llength $violators]} break
+
+  global_route -start_incremental
+  array unset round_pins
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set round_pins([$net getName]) [net_signature $net]
+  }
+  lassign [mend_capacitance $violators eco_capacitance_round${round}] upsized buffered changed
+  utl::report "Capacitance round $round: $upsized drivers sized up, $buffered buffered."
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # The nets of every changed cell and every net whose pins changed are routed again.
+  set reroute [dict create]
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists round_pins($name)] || $round_pins($name) ne [net_signature $net]} {
+      dict set reroute $name $net
+    }
+  }
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "Capacitance round $round: routing [dict size $reroute] nets again."
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  for {set antenna_round 0} {$antenna_round < 5 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
