@@ -158,7 +158,7 @@ eco: $(STAMPS)/eco.done
 
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/spf/eco
 
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/extract.tcl flow/clock_align.tcl scripts/timing_correlation.tcl,))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_probe.tcl flow/extract.tcl flow/clock_align.tcl scripts/timing_correlation.tcl,))
 
 $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl

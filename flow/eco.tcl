@@ -126,31 +126,6 @@ proc stronger {master} {
   return $best
 }
 
-# Drivers over the slow corner's limit with the capacitance of the extracted spef taken scale times
-# higher, as {instance pin} pairs
-proc capacitance_violators {spef scale report} {
-  set margin_spef [file rootname $spef].margin.spef
-  exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $margin_spef
-  if {[exec grep -c "^\\*C_UNIT $scale PF" $margin_spef] != 1} {
-    utl::error FLW 985 "$margin_spef has no capacitance unit line to scale."
-  }
-  read_spef -corner slow $margin_spef
-  report_check_types -max_capacitance -violators -digits 3 > $report
-  read_spef -corner slow [file rootname $spef].slow.spef
-  file delete $margin_spef
-  set file [open $report]
-  set found {}
-  set seen [dict create]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
-    lappend found [list $name $pin]
-  }
-  close $file
-  return $found
-}
-
 # Each driver goes two sizes up, or gets a strong buffer beside it where no larger cell of its
 # function exists. Returns the numbers sized up and buffered and the instances changed or added.
 proc mend_capacitance {violators prefix} {
@@ -261,16 +236,44 @@ for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
 
 # SECOND CAPACITANCE ROUND
 # The margin above does not bound every load: a flop's grew by over 15% in the reroute, to 312.1 fF
-# against its 300 fF, in the fourth release 1.2 run. The routed result is extracted again and judged
-# with 5% margin, since now only the nets of the mended drivers are routed again. The other cells are
-# locked while the new and resized ones are legalised, so no other net moves, and the round repeats
-# once if its own routing left a driver over.
+# against its 300 fF, in the fourth release 1.2 run. The routed result is written and extracted again
+# by flow/eco_probe.tcl in a session of its own, which also logs the clock spread, and the drivers are
+# judged with 5% margin, since now only the nets of the mended drivers are routed again. The other
+# cells are locked while the new and resized ones are legalised, so no other net moves, and the round
+# repeats once if its own routing left a driver over.
+proc eco_probe {round} {
+  set base $::env(RESULTS_DIR)/6_eco_round$round
+  write_db $base.odb
+  set log $::env(LOG_DIR)/6_eco_round$round.log
+  set status [catch {exec env ODB=$base.odb SPEF=$base.spef SCALE=1.176 REPORT=$base.capacitance.rpt \
+    OUT=$base.drivers LABEL=[list Capacitance round $round] \
+    openroad -exit -no_init -no_splash $::env(SPF_ROOT)/flow/eco_probe.tcl > $log 2>@1} message]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$status || ![string match "*ECO PROBE DONE*" $text]} {
+    utl::error FLW 992 "The probe of capacitance round $round stopped, see $log: $message"
+  }
+  foreach line [split $text \n] {
+    if {[string match "Capacitance round*" $line]} {
+      utl::report $line
+    }
+  }
+  set violators {}
+  set file [open $base.drivers]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2} {
+      utl::error FLW 993 "Unread line in $base.drivers: $line"
+    }
+    lappend violators $line
+  }
+  close $file
+  file delete $base.odb
+  return $violators
+}
+
 for {set round 1} {$round <= 2} {incr round} {
-  set round_spef $::env(RESULTS_DIR)/6_eco_round$round.spef
-  spf_extract $round_spef
-  ::spf_align::report_spread "Clock tree in capacitance round $round"
-  set violators [capacitance_violators $round_spef 1.176 $::env(RESULTS_DIR)/eco_capacitance_round$round.rpt]
-  utl::report "Capacitance round $round: [llength $violators] drivers within 5% of the limit or over it."
+  set violators [eco_probe $round]
   if {![llength $violators]} break
 
   global_route -start_incremental
@@ -324,6 +327,9 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
+}
+if {$round > 2} {
+  utl::warn FLW 994 "Both capacitance rounds mended drivers; the second round's routing was not probed again."
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -17,3 +17,28 @@ proc spf_extract {spef} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Drivers over the slow corner's limit with the capacitance of the extracted spef taken scale times
+# higher, as {instance pin} pairs
+proc capacitance_violators {spef scale report} {
+  set margin_spef [file rootname $spef].margin.spef
+  exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $margin_spef
+  if {[exec grep -c "^\\*C_UNIT $scale PF" $margin_spef] != 1} {
+    utl::error FLW 985 "$margin_spef has no capacitance unit line to scale."
+  }
+  read_spef -corner slow $margin_spef
+  report_check_types -max_capacitance -violators -digits 3 > $report
+  read_spef -corner slow [file rootname $spef].slow.spef
+  file delete $margin_spef
+  set file [open $report]
+  set found {}
+  set seen [dict create]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    lappend found [list $name $pin]
+  }
+  close $file
+  return $found
+}
