@@ -127,6 +127,38 @@ lane 12's gate found none. A trial on the same placement that took the latest ga
 lead and the ECO's 15% margin. Allocating the tap places over all gates at once, rather than one
 gate at a time, is the fix still open.
 
+*Where the skew grew.* A working build of main at 3625453 (8 threads, the second run's tree stage
+with the 0.9 ns lead) was read stage by stage with ``scripts/clock_report.tcl``'s measure, one
+register at a time. It gave 0.298 ns of skew at the slow corner on the CTS database, as the second run
+did, and 0.360 ns on the routed database with sign-off's extraction (0.164 ns fast, ref2's fast lead
+0.236 ns). The rest of the second run's 0.434 ns came from the ECO: its long-leaf rule puts a
+sg13g2_buf_16 halfway along any clock wire of over 500 um to a ``CLK`` pin, and all nine such wires
+ran to clock gates, not registers, 515 to 1,032 um from the tree nodes that the tree stage had moved
+them to (lanes 6, 8, 9, 10 and 12, the slots of lanes 11 and 12, the ``cur_`` word and the ``prev_``
+beat gates). A repeater there adds its delay to the whole branch, about 0.1 ns. A gate's clock input
+may take 2.5 ns of slew and sign-off's clock slew counts register pins, so the rule now applies to
+registers only. With extracted parasitics the three branches furthest out of the mean were the
+``ref_`` word (0.075 to 0.176 ns late), the output sequencer's progress (0.055 to 0.162 ns late) and
+the ``cur_`` beat (0.184 to 0.022 ns early), none of them feeding an SRAM.
+
+*ECO alignment.* ``flow/clock_align.tcl`` now runs in the ECO on the extracted parasitics, before
+repair: each gated branch whose registers lie more than 0.14 ns from the mean of clk gets a tap of the
+right latency within 400 um, all gates from one reading of the latencies, the furthest out first,
+with at most eight loads a node, and with every SRAM lead kept inside 0.53 to 1.02 ns (slow) and 0.23
+to 1.02 ns (fast). On the working build it moved those three gates (+0.061, -0.131 and -0.145 ns at the
+slow corner) and placed no repeater. After the ECO's reroute the skew read 0.303 ns slow and 0.160 ns
+fast, and ref2's fast lead 0.233 ns (own clock report PASSED); the flow's view of sign-off's
+extraction gave +0.159 ns of setup and +0.042 ns of hold.
+
+*The second capacitance round.* Extracted again after its reroute, the working build had no driver
+within 5% of the limit. That extraction ran in the ECO's own session, and sign-off's routing check of
+the database written after it failed Metal2 to Metal4 minimum area in 9,818 places and Metal2 spacing
+in 6, and the DRC deck M2.b in 3, where the router had reported none: a DEF written before and after
+``spf_extract`` on the routed base database differs in 1.29 M lines (98 MB against 67 MB), so the
+extraction rewrites the wires that it reads. The round now writes the database and extracts it in an
+openroad session of its own (``flow/eco_probe.tcl``). Rerun so on the same working build, sign-off's
+routing, drc and electrical checks passed.
+
 Power, before and after
 -----------------------
 
