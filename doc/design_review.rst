@@ -154,8 +154,12 @@ access while gated, enable timing, hold at the gates, the SRAM clock lead and ``
      - serious
      - a gate whose registers are more than 0.1 ns late moves up to four levels, with the other
        gates of its leaf where they are all late, and taps a node of the right latency within 400 um
-       where the net above is full; every gated branch up to 2 mm across gets full leaves
-     - ``scripts/clock_report.tcl`` on the CTS and final databases; sign-off's clock skew
+       where the net above is full; every gated branch up to 2 mm across gets full leaves. On the
+       routed database the ECO gives any branch more than 0.14 ns from the mean a tap of the right
+       latency with the extracted parasitics (``flow/clock_align.tcl``), and puts no repeater in
+       front of a gate
+     - ``scripts/clock_report.tcl`` on the CTS and final databases (0.303 ns in the release 1.2
+       build); sign-off's clock skew
    * - G2
      - sg13g2_slgcp_1 has an x1 output, 4.4 to 5 ps a femtofarad at the slow corner, so a gate that
        drives a wide branch directly gives over 170 ps of slew.

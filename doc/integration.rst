@@ -7,8 +7,9 @@ frame-store DMA on its south edge. AXI4-Lite, clocks, resets and scan enter at t
 gives the chip what it needs to place, supply, clock and test the block. The behaviour behind the ports
 is in *Interface* (doc/interface.rst) and the specification.
 
-The figures come from the release 1.1 database (the clean build of commit 80d47c1), and from its
-sign-off run, which reads SIGNOFF PASS (``runs/signoff.rst``).
+The figures come from the release 1.2 database (the clean build of commit a69c690), and from its
+sign-off run, which reads SIGNOFF PASS (``runs/signoff.rst``), except where a section names release
+1.1.
 
 Pins
 ----
@@ -47,10 +48,10 @@ pin shapes in all. The chip straps them on TopMetal2, which is the only layer it
 block. Metal1 to Metal5 and TopMetal1 belong to the block, and the abstract obstructs them over the
 whole die except at the pins.
 
-Static IR drop inside the block is 0.09% (1.13 mV) on VDD and 0.10% (1.23 mV) on VSS in release 1.1,
+Static IR drop inside the block is 0.11% (1.27 mV) on VDD and 0.10% (1.17 mV) on VSS in release 1.2,
 computed by the sign-off run with ideal supplies at the 317 TopMetal1 pin shapes. The chip's own drop to
 those straps adds to it, and the two together must stay within the specification's 3% a rail. Power on
-the workload is 65.5 mW at the typical corner in the same run. Its activity comes from a simulation without cell delays, so glitch power is left out.
+the workload is 43.0 mW at the typical corner in the same run (65.5 mW in release 1.1). Its activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -61,29 +62,29 @@ synchronous and none has a synchronizer, so the chip must deliver both pins in p
 the two trees are balanced to each other at the registers, and any skew between the two pins adds to
 the skew measured below.
 
-The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.1
+The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.2
 database, with sign-off's extraction at each corner.
 
 =============  ======  =========  ====================  =========
 clock          corner  registers  insertion delay, ns   mean, ns
 =============  ======  =========  ====================  =========
-``clk``        slow    7,831      1.734 to 2.043        1.862
-``axil_clk``   slow    609        1.861 to 1.912        1.897
-``clk``        fast    7,831      0.772 to 0.946        0.832
-``axil_clk``   fast    609        0.767 to 0.789        0.782
+``clk``        slow    7,842      1.890 to 2.193        2.023
+``axil_clk``   slow    609        2.047 to 2.140        2.100
+``clk``        fast    7,842      0.828 to 0.989        0.894
+``axil_clk``   fast    609        0.870 to 0.909        0.882
 =============  ======  =========  ====================  =========
 
-Over both trees the skew is 0.309 ns at the slow corner and 0.179 ns at the fast corner. The seven
+Over both trees the skew is 0.303 ns at the slow corner and 0.160 ns at the fast corner. The seven
 SRAM clock pins are fed from an earlier point of the ``clk`` tree, so that the SRAM inputs meet their
-hold time. In the same run they lead the registers that drive them by 0.56 to 0.89 ns at the slow
-corner and by 0.21 to 0.40 ns at the fast corner. The chip sees nothing of this at the pins.
+hold time. In the same run they lead the registers that drive them by 0.67 to 0.99 ns at the slow
+corner and by 0.23 to 0.45 ns at the fast corner. The chip sees nothing of this at the pins.
 
 Port budgets
 ------------
 
 The budgets are those of ``constraints/func.sdc``. They count from the mean clock arrival at the
 block's registers, not from the clock pin, so the chip's registers at the other end of a port are
-taken to be clocked in step with the block's registers (1.85 ns after the ``clk`` pin at the slow
+taken to be clocked in step with the block's registers (2.02 ns after the ``clk`` pin at the slow
 corner in the table above). The Liberty models carry the arcs as timed. Minimum delays are 0 ns
 throughout.
 
@@ -216,22 +217,23 @@ is not in the arcs either, so the chip adds its own once.
   input has setup and hold arcs to its chain's clock and every scan output a clock-to-output arc from
   it, ``clk`` for chains 0 to 6 and ``axil_clk`` for chain 7.
 
-The scan arcs of the shift models are these. Each figure is the larger of rise and fall, and the
-clock-to-output delays are timed into 20 fF by the read-back.
+The scan arcs of the release 1.2 shift models are these, read from their tables. Each figure is the
+larger of rise and fall, and the clock-to-output delays are interpolated at 20 fF.
 
 ============================  ==================  =============  ==================  =============
 arc                           slow, chains 0 to   slow, chain 7  fast, chains 0 to   fast, chain 7
                               6, ns               ns             6, ns               ns
 ============================  ==================  =============  ==================  =============
-``scan_in`` setup             -1.282 to -0.450    -0.974         -0.664 to -0.355    -0.466
-``scan_in`` hold              0.561 to 1.394      1.128          0.394 to 0.704      0.520
-``scan_out`` clock-to-output  2.721 to 3.271      2.829          1.228 to 1.445      1.150
+``scan_in`` setup             -1.426 to -1.353    -0.905         -0.654 to -0.596    -0.413
+``scan_in`` hold              1.462 to 1.535      1.016          0.634 to 0.697      0.452
+``scan_out`` clock-to-output  2.472 to 3.243      2.670          1.086 to 1.376      1.131
 ============================  ==================  =============  ==================  =============
 
 In shift the reset synchronizers pass the reset pins straight through, so ``rst_n`` and ``axil_rst_n``
-have setup arcs to the registers of both clocks in the shift models. The longest is 6.46 ns from
-``rst_n`` to ``clk`` at the slow corner, within the shift constraints' bound of 20 ns. The other arcs
-of the shift models agree with the functional models within 0.05 ns.
+have setup arcs to the registers of both clocks in the shift models. In release 1.1 the longest was
+6.46 ns from ``rst_n`` to ``clk`` at the slow corner, within the shift constraints' bound of 20 ns,
+and the other arcs of the shift models agreed with the functional models within 0.05 ns; these two
+comparisons were not made again for release 1.2.
 
 Antenna data
 ~~~~~~~~~~~~
@@ -244,7 +246,10 @@ the kit's LEF of the standard cells and of the SRAM, and a cell pin that gives i
 layers counts with its highest layer. A figure of 0 is written where the net has no gate or no
 diffusion. The supply pins carry none.
 
-In the release 1.1 database (``make handoff`` at f08b968) the signal pins fall into these groups.
+In the release 1.1 database (``make handoff`` at f08b968) the signal pins fell into these groups. In
+release 1.2 (``make handoff`` on the build of a69c690) the read-back found every signal pin with one
+gate area of 0 to 1.4508 um2 and one diffusion area of 0 to 10.077 um2, each equal to its net in
+``spf.v``; the groups were not counted again for release 1.2.
 
 =========  ==========================================  ==================  =======================
 pins       cells on the net                            gate area, um2      diffusion area, um2

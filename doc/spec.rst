@@ -1015,6 +1015,8 @@ every load condition, including a load of the same value. Against the 19.5 mW st
 The block should therefore land at about 47 mW, 28% below release 1.1, against the 52 mW asked
 for. The first routed build of the gated design read 43.3 mW in sign-off's table, so the goal in
 ``signoff/spf.toml`` is 46 mW, 30% below release 1.1.
+The release 1.2 build reads 43.03 mW in sign-off's table, 34% below release 1.1, with 23.06 mW in
+the registers and 12.00 mW in the clock cells (``runs/power_recovery.rst``).
 
 Gating rules
 ~~~~~~~~~~~~

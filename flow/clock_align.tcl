@@ -1,7 +1,7 @@
 # GATED BRANCH ALIGNMENT ON EXTRACTED PARASITICS
 # Sourced by flow/eco.tcl. The tree is built and aligned with placement parasitics, and routing then
-# moved the registers of single gates by up to 0.1 ns against the mean of clk, which took the skew
-# from 0.298 ns at the tree stage to 0.434 ns on the routed database of the second release 1.2 run.
+# moved the registers of single gates by up to 0.06 ns against the mean of clk, which took the skew
+# from 0.298 ns at the tree stage to 0.360 ns on the routed database of a working build of 3625453.
 # With the routed database's extracted parasitics loaded, every gated branch whose registers leave a
 # window around the clock's mean gets a new tap in the tree, a node whose latency brings them back
 # into it. The taps are chosen for all gates from one reading of the latencies, the branches furthest

@@ -159,30 +159,48 @@ extraction rewrites the wires that it reads. The round now writes the database a
 openroad session of its own (``flow/eco_probe.tcl``). Rerun so on the same working build, sign-off's
 routing, drc and electrical checks passed.
 
+*Fifth run, commit a69c690.* ``SIGNOFF PASS spf: 29 passed`` (record not applicable, since the run
+renews it) and ``OWN CHECKS PASS``. It is the release 1.2 build. Its ECO read the same routed tree as
+the working build (0.360 ns of skew, slow), moved the same three gates, placed no clock repeater,
+sized 19 drivers up for capacitance, and its probe after the reroute found no driver within 5% of the
+limit::
+
+   Clock tree in capacitance round 1, slow corner: registers 1.890 to 2.193 ns, skew 0.303 ns
+   Capacitance round 1: 0 drivers within the margin of the capacitance limit or over it.
+
+Sign-off read 43.03 mW on the workload, setup +0.159 ns (func, slow) and hold +0.042 ns (shift,
+fast), every electrical limit met (19 of 19 items), and routing, DRC and LVS clean. The own clock
+report::
+
+   PASS clk and axil_clk skew 0.303 ns over both trees, means 0.077 ns apart, within 0.43 ns
+   PASS u_bufs.u_ref2_ram.u_macro clock at 0.631 ns, 0.233 to 0.261 ns ahead of its 75 registers,
+        within 0.20 to 1.05 ns
+
 Power, before and after
 -----------------------
 
-Sign-off's power tables of the release 1.1 rebuild and of the second release 1.2 run, read by
-``scripts/group_power.py`` (mW, typical corner, activity of ``test=workload`` on the final netlist):
+Sign-off's power tables of the release 1.1 rebuild, of the second release 1.2 run and of the fifth,
+the release 1.2 build, read by ``scripts/group_power.py`` (mW, typical corner, activity of
+``test=workload`` on the final netlist):
 
-=====================  ========  ========
-class                  1.1       1.2
-=====================  ========  ========
-registers              38.93     23.07
-clock leaves           11.80     5.95
-clock branches         3.59      2.04
-clock trunk            1.80      2.44
-clock delay cells      0.23      0.73
-clock gates            0.08      0.16
-SRAM clock feeds       0.27      0.47
-clock dummy loads      0.84      0.47
-clock port buffers     0.05      0.05
-logic and other cells  7.58      7.65
-SRAMs                  0.31      0.31
-total                  65.48     43.33
-=====================  ========  ========
+=====================  ========  ========  ========
+class                  1.1       1.2 run2  1.2
+=====================  ========  ========  ========
+registers              38.93     23.07     23.06
+clock leaves           11.80     5.95      5.92
+clock branches         3.59      2.04      2.03
+clock trunk            1.80      2.44      2.44
+clock delay cells      0.23      0.73      0.54
+clock gates            0.08      0.16      0.16
+SRAM clock feeds       0.27      0.47      0.40
+clock dummy loads      0.84      0.47      0.47
+clock port buffers     0.05      0.05      0.05
+logic and other cells  7.58      7.65      7.65
+SRAMs                  0.31      0.31      0.31
+total                  65.48     43.33     43.03
+=====================  ========  ========  ========
 
-By group, flops and the leaves that drive them:
+By group, flops and the leaves that drive them, release 1.1 against the release 1.2 build:
 
 ========================================  ======  ======  ======  ======  ======
 group                                      flops  leaves   flops  leaves   saved
@@ -203,52 +221,56 @@ output sequencer                            1.01    0.34    0.19    0.09    1.07
 CSR and table                               1.50    0.51    0.02    0.01    1.98
 frame queue and status                      0.50    0.15    0.04    0.01    0.60
 stream inputs                               4.01    1.42    1.87    0.64    2.92
-SRAM ports                                  2.28    0.79    2.27    0.77    0.03
+SRAM ports                                  2.28    0.79    2.28    0.77    0.02
 SRAM wrappers                               1.89    0.58    1.89    0.73   -0.15
-band buffers, reset synchronizers, top      0.05    0.04    0.05    0.06   -0.02
-total                                      38.93   11.80   23.07    5.95   21.71
+band buffers, reset synchronizers, top      0.05    0.04    0.05    0.03    0.01
+total                                      38.93   11.80   23.06    5.92   21.75
 ========================================  ======  ======  ======  ======  ======
 
-The saving of 21.7 mW in flops and leaves matches the derivation's 19.5 mW for the gated groups plus
-the lanes' fuller leaves. The trunk repeaters and delay cells, 105 and 50 against 57 and 19, take 1.1 mW
-more. The block lands at 43.3 mW, 34%
-below release 1.1, against the 52 mW asked for and the 46 mW goal.
+
+The saving of 21.8 mW in flops and leaves matches the derivation's 19.5 mW for the gated groups plus
+the lanes' fuller leaves. The trunk repeaters and delay cells, 104 and 43 in the release build against
+57 and 19, take 0.95 mW more. The block lands at 43.03 mW, 34% below release 1.1, against the 52 mW
+asked for and the 46 mW goal.
 
 Timing, before and after
 ------------------------
 
-===========================  =====================  =====================
-item                         1.1 (f08b968)          1.2, second run
-===========================  =====================  =====================
-setup, slow                  +0.078 ns              +0.050 ns
-hold, fast                   +0.032 ns              +0.056 ns
-skew, slow / fast            0.309 / 0.179 ns       0.434 / 0.207 ns
-clk mean latency, slow       1.862 ns               2.021 ns
-SRAM lead, slow              0.56 to 0.89 ns        0.59 to 0.91 ns
-SRAM lead, fast              0.21 to 0.40 ns        0.17 to 0.40 ns
-placed cells                 66,079                 61,722
-cell area                    1,065,200 um2          1,040,939 um2
-===========================  =====================  =====================
+===========================  =====================  =====================  =====================
+item                         1.1 (f08b968)          1.2, second run        1.2 (fifth run)
+===========================  =====================  =====================  =====================
+setup, slow                  +0.078 ns              +0.050 ns              +0.159 ns
+hold, fast                   +0.032 ns              +0.056 ns              +0.042 ns
+skew, slow / fast            0.309 / 0.179 ns       0.434 / 0.207 ns       0.303 / 0.160 ns
+clk mean latency, slow       1.862 ns               2.021 ns               2.023 ns
+SRAM lead, slow              0.56 to 0.89 ns        0.59 to 0.91 ns        0.67 to 0.99 ns
+SRAM lead, fast              0.21 to 0.40 ns        0.17 to 0.40 ns        0.23 to 0.45 ns
+placed cells                 66,079                 61,722                 61,689
+cell area                    1,065,200 um2          1,040,939 um2          1,039,850 um2
+===========================  =====================  =====================  =====================
 
 The worst setup path of the second run is in the warp queue, ending at ``dup_q[2]`` (+0.050 ns by the
 flow's view of sign-off's extraction), where release 1.1's was in the ``cur_`` input's ready logic
-(+0.078 ns).
+(+0.078 ns). In the release 1.2 build the warp queue's ``dup_q[2]`` follows at +0.195 ns by the same view, and the
+worst path runs from the output sequencer's ``pixel_column[0]`` to the warp field's change mark
+``change_q[1]`` (+0.159 ns); the worst hold path is a shift-mode path into cur1's ``A_DIN[59]`` at the
+fast corner (+0.042 ns). Both are in ``runs/signoff.rst``.
 
 Layout
 ------
 
 .. image:: power_recovery.png
 
-The routed database of the second run, drawn from its GDS by ``scripts/layout_picture.py``.
+The routed database of the release 1.2 build (fifth run), drawn from its GDS by
+``scripts/layout_picture.py``.
 
 Open
 ----
 
-- The own clock report misses by 4 ps of skew at the slow corner and by 26 ps of ref2's SRAM lead at
-  the fast corner on the routed database of the second run, so release 1.2 is not signed off yet.
-  Both move after the tree is built. The lead has its fix (0.9 ns), and the skew needs the gate taps
-  allocated over all gates at once, or a second alignment on the routed database as a step of the
-  ECO, with the extracted parasitics.
-- The ECO's capacitance repair judges the loads before its own reroute, which moved two drivers over
-  the limit in two runs (302.2 fF and 312.1 fF).
 - The blend's branch keeps the tree builder's leaves, 49 of 6.8 registers.
+- The ECO's alignment reads the routed tree once, before its repair and reroute; its probe after the
+  reroute logs the spread (0.303 ns in the release build) but moves nothing. A branch that the reroute
+  pushed out of the window would stand until the own clock report fails it.
+- The ECO's second capacitance round has had no driver to mend in any run so far, so its mending and
+  incremental reroute have not yet run; in the release build the first round's 15% margin left no
+  driver within 5% of the limit.

@@ -21,12 +21,12 @@ clock tree                        cts      0.00      0.00      0.02     n/a     
 first global route                grt      -0.02     -0.0      0.03     0         n/a   1,215,735     72,724  788597e
 second global route               grt      +0.01     0.00      0.03     0         n/a   1,216,700     72,725  788597e
 13 lanes                          placed   0.00      0.00      n/a      14.5%     n/a   1,016,939     63,185  788597e
-first route                       routed   +0.03     0.00      +0.003    0         n/a   1,102,981     65,880  82416a1
+first route                       routed   +0.03     0.00      +0.003   0         n/a   1,102,981     65,880  82416a1
 second route                      routed   met       0.00      met      0         n/a   n/a           n/a     0bed208
 third route                       routed   -1.14     -6.07     +0.02    0         0     1,114,300     66,255  22b5823
 third route, ECO 1                eco      -0.13     -1.47     +0.06    0         n/a   n/a           n/a     22b5823
 third route, ECO 2                eco      +0.13     0.00      +0.06    0         0     1,114,834     66,319  8357d43
-third route, ECO 3                eco      -0.19     -0.49     +0.065    0         0     1,116,000     66,501  7e4257c
+third route, ECO 3                eco      -0.19     -0.49     +0.065   0         0     1,116,000     66,501  7e4257c
 fourth route, failed at cts       cts      n/a       n/a       n/a      n/a       n/a   n/a           n/a     ea84951
 fourth route                      grt      +0.04     0.00      +0.08    0         n/a   n/a           n/a     6a78826
 fourth route                      routed   -0.08     -0.15     +0.050   0         n/a   n/a           n/a     6a78826
@@ -38,9 +38,10 @@ fourth route, ECO 5 (release)     eco      +0.103    0.00      +0.048   0       
 pin-plan route                    grt      +0.013    0.00      +0.08    0         n/a   n/a           n/a     d9c8593
 pin-plan route                    routed   -0.246    -4.93     +0.072   0         n/a   n/a           n/a     d9c8593
 pin-plan route, ECO               eco      +0.137    0.00      +0.072   0         0     1,109,500     n/a     d9c8593
-release 1.1 build, ECO           eco      +0.078    0.00      +0.032   0         0     1,065,200     66,079  80d47c1
+release 1.1 build, ECO            eco      +0.078    0.00      +0.032   0         0     1,065,200     66,079  80d47c1
 gated, working build, CTS         cts      0.00      0.00      +0.08    n/a       n/a   n/a           n/a     8669b44
 gated, working build              grt      0.00      0.00      +0.08    0         n/a   n/a           n/a     8669b44
 gated, release run 1, ECO         eco      +0.094    0.00      +0.006   0         0     1,041,789     61,747  8669b44
 gated, release run 2, ECO         eco      +0.050    0.00      +0.056   0         0     1,040,939     61,722  151d75d
+gated, release run 5, ECO         eco      +0.159    0.00      +0.042   0         0     1,039,850     61,689  a69c690
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

@@ -1,6 +1,74 @@
 Sign-off of the release build
 =============================
 
+Release 1.2
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` ran once, without a stop, in a clean
+clone of commit a69c690 with an empty build folder. It took from 01:56 to 03:45 on 8 threads, beside
+other runs: synthesis to GDS 48 minutes, the ECO 31, then the sign-off run and the own checks. It
+read::
+
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_block_cycles=4422 synth_cells=1.0776e+05 cell_area_um2=1.0399e+06
+     wire_length_um=3.5819e+06 power_mw=43.028 setup_slack_ns=0.15935 hold_slack_ns=0.041582
+     timed_endpoints=35133 exceptions=11 excepted_endpoints=1156 frames_per_second_384_rows=67.725
+   PASS 264 signal pins exactly as planned
+   PASS 180 port registers within 100 um of their pins, at most 72.9 um
+   PASS 8 scan chains of {1120 1120 1120 1121 1120 1120 1121 609} flops hold every scan flop
+   PASS clk and axil_clk skew 0.303 ns over both trees, means 0.077 ns apart, within 0.43 ns
+   scan_shift: PASS, verilator with flops starting at 0, at 1 and at random, in 61 s
+   frame384: PASS, worst frame period 1722344 cycles of 1728000, output bit-exact
+   OWN CHECKS PASS
+
+Every check of the run passed: lock, design, size, structure, crossings, equiv, bench, placement,
+antenna, grid, parasitics, electrical (19 of 19), slack (30 of 30), corners, macros, coverage,
+routing, constrained, clocks, exceptions, sdc, lvs, rtl, drc, power, gatesim, ir, mutants and goals
+(5 of 5, power 43.03 mW against the 46 mW goal). ``runs/signoff.csv`` from this run is committed in
+d9a4520, which changes nothing else that a stage reads.
+
+The checkout was then moved to d9a4520 and ``make signoff NUM_CORES=8 SIGNOFF_J=6`` run again in
+the same folder. The stamps kept every stage up to the ECO, and it read::
+
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OWN CHECKS PASS
+
+The release-bar run ``signoff run signoff/spf.toml --release -D flow=flow -j 6`` on the same database
+ran beside it with its own output folder and read::
+
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In the same build folder ``make handoff NUM_CORES=4``, the one target, built every view and read each
+back (``READ VIEWS PASSED``, 38 s for the read-back). The IR drop, coverage and mutant figures in the
+README come from the run at d9a4520, since every sign-off run empties its output folder.
+
+The worst setup path is the output sequencer's column count into the warp field's change mark, and
+the worst hold path is a shift-mode path from cur1's write data register into the SRAM at the fast
+corner::
+
+   func slow_1p08V_125C setup
+   Startpoint: u_outp.u_seq.pixel_column[0]_reg
+   Endpoint: u_outp.u_warp.u_field.change_q[1]_reg
+                                -0.2600   10.3083   clock uncertainty
+                                 0.0190   10.3272   clock reconvergence pessimism
+                                -0.3683    9.9590   library setup time
+                                           9.9590   data required time
+                                          -9.7996   data arrival time
+                                           0.1593   slack (MET)
+
+   shift fast_1p32V_m40C hold
+   Startpoint: u_bufs.u_cur1_port.wdata_q[59]_reg
+   Endpoint: u_bufs.u_cur1_ram.u_macro
+                                 0.0500    0.6842   clock uncertainty
+                                -0.0075    0.6767   clock reconvergence pessimism
+                                 0.3266    1.0033   library hold time
+                                           1.0033   data required time
+                                          -1.0449   data arrival time
+                                           0.0416   slack (MET)
+
+The warp queue's paths, the worst of releases 1.0 and of the second release 1.2 run, follow at
++0.195 ns (``dup_q[2]``) by the flow's view of the same extraction.
+
 Release 1.1
 -----------
 

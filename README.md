@@ -8,43 +8,41 @@ from a table by score and echo level. It is one flat block in IHP SG13G2 at 115 
 
 ![routed design](runs/routed.png)
 
-The picture is the release 1.1 database, drawn from its GDS by `make picture` (Metal1 to TopMetal1): the
+The picture is the release 1.2 database, drawn from its GDS by `scripts/layout_picture.py` as `make picture` runs it (Metal1 to TopMetal1): the
 four SRAMs of the north row (prev0, prev1, cur0, cur1), the three of the south row (ref0 to ref2), the
 logic between them and the TopMetal1 supply straps. The stream pins and their port registers sit in
 the empty corners east of cur1 and west of ref0 (`runs/fourth_route.rst`).
 
-## Release 1.2, not yet signed off
+## Release 1.2
+
+Release 1.2 is commit d9a4520. `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`, run once
+without a stop from an empty build folder in a clean clone of commit a69c690, read **SIGNOFF PASS** at
+`spf` (29 checks passed) and OWN CHECKS PASS. Commit d9a4520 adds its `runs/signoff.csv` and records
+only. `make signoff` at d9a4520 in the same build folder kept every stage up to the ECO by its stamps
+and read `SIGNOFF PASS spf: 30 passed`, the record check included, and OWN CHECKS PASS.
+`signoff run signoff/spf.toml --release` on the same database reads SIGNOFF PASS (30 checks passed),
+and `make handoff`, the one target, built every view and read each back (`runs/signoff.rst`).
+Releases 1.1 (f08b968) and 1.0 (e3e4a8b) stay buildable at their commits.
 
 Release 1.2 adds clock gates to the rarely loading register groups and changes no behaviour: `make
 trace-compare` finds every output port equal in every cycle of every bench test against release 1.1's
-RTL, with the testbench locked. Sign-off's power on the workload fell from 65.5 mW to 43.3 mW, 34%
+RTL, with the testbench locked. Sign-off's power on the workload fell from 65.5 mW to 43.0 mW, 34%
 below release 1.1, against the 52 mW asked for and the 46 mW goal in `signoff/spf.toml`
-(`runs/power_recovery.rst`).
+(`runs/power_recovery.rst`). Of four earlier release runs three failed (clock slew, then capacitance and the
+own clock report's skew and ref2 lead) and one was stopped; the record says what each taught.
 
-Two runs of `make signoff SIGNOFF_ARGS=--record` from an empty build folder failed. The first
-(8669b44) failed sign-off's clock slew on 4 pins of a gated branch left on long leaves; the second
-(151d75d) failed only sign-off's capacitance limit on one driver (302.2 fF against 300 fF), and its
-own clock report missed by 4 ps of skew and by 26 ps of ref2's SRAM lead at the fast corner. A third
-was stopped at the clock tree, since it repeated the second's tree. A fourth (bcb8424), with a
-lower threshold for the gate moves and a 0.9 ns SRAM lead, gave ref2 its lead back at the clock tree
-stage but raised the skew there from 0.298 ns to 0.421 ns, which routing can only widen, and its
-sign-off failed the capacitance limit again on one flop (312.1 fF), whose load grew by over 15% in the
-ECO's own reroute. The main
-branch now carries the second run's gate alignment with the 0.9 ns lead and the ECO's 15% capacitance
-margin, a combination not yet run as a whole. Release 1.1 (f08b968) stays the signed-off release.
-
-| item | limit | release 1.1 (f08b968) | release 1.2 run 2 (151d75d) |
+| item | limit | release 1.1 (f08b968) | release 1.2 (d9a4520, built at a69c690) |
 |---|---|---|---|
-| power on the workload, sign-off | goal 46 mW | 65.5 mW | 43.3 mW |
-| clock cells, sign-off table | reported | 18.66 mW | 12.31 mW |
-| registers, sign-off table | reported | 38.93 mW | 23.07 mW |
-| setup, slow, sign-off | at least 0 | +0.078 ns | +0.050 ns |
-| hold, fast, sign-off | at least 0 | +0.032 ns | +0.056 ns |
-| capacitance, sign-off | 300 fF for sg13g2_inv_1 | met | 302.2 fF on one pin (failed) |
-| skew over both trees, own clock report | within 0.43 ns | 0.309 ns slow, 0.179 ns fast | 0.434 ns slow (failed), 0.207 ns fast |
-| SRAM clock lead, own clock report | 0.5 to 1.05 ns slow, 0.2 ns fast | 0.56 to 0.89 ns slow | 0.59 to 0.91 ns slow, 0.174 ns fast at ref2 (failed) |
-| placed cells | planned 66,500 | 66,079 | 61,722 |
-| pins, port registers, slices, scan | as planned | all passed | all passed |
+| power on the workload, sign-off | goal 46 mW | 65.5 mW | 43.0 mW |
+| clock cells, sign-off table | reported | 18.66 mW | 12.00 mW |
+| registers, sign-off table | reported | 38.93 mW | 23.06 mW |
+| setup, slow, sign-off | at least 0 | +0.078 ns | +0.159 ns |
+| hold, fast, sign-off | at least 0 | +0.032 ns | +0.042 ns |
+| slew, capacitance, fanout, sign-off | the kit's limits | met | met (19 of 19 items) |
+| skew over both trees, own clock report | within 0.43 ns | 0.309 ns slow, 0.179 ns fast | 0.303 ns slow, 0.160 ns fast |
+| SRAM clock lead, own clock report | 0.5 to 1.05 ns slow, 0.2 ns fast | 0.56 to 0.89 ns slow, 0.21 to 0.40 ns fast | 0.67 to 0.99 ns slow, 0.23 to 0.45 ns fast |
+| placed cells | planned 66,500 | 66,079 | 61,689 |
+| pins, port registers, slices, scan | as planned | all passed | all passed (port registers at most 72.9 um) |
 | `bench_block_cycles`, 384-row frame | 4,500, 1,728,000 | 4,422, 1,722,344 | 4,422, 1,722,344 |
 
 ## Release 1.1
@@ -73,34 +71,35 @@ reads SIGNOFF PASS (30 checks passed), and `make handoff` builds the views and r
 
 ## Targets and measured results
 
-Figures marked "sign-off" come from `signoff run signoff/spf.toml` in the release build (`make signoff`
-of commit 80d47c1 on an empty build folder, recorded in `runs/signoff.csv` and `runs/signoff.rst`).
+Figures marked "sign-off" come from `signoff run signoff/spf.toml` in the release 1.2 build (`make
+signoff` of commit a69c690 on an empty build folder, recorded in `runs/signoff.csv` and
+`runs/signoff.rst`).
 Timing is at slow_1p08V_125C for setup and fast_1p32V_m40C for hold, with extracted parasitics and 5%
 OCV. Own-check figures come from the own checks of the same build.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, func and shift, every corner | at least 0 | sign-off: +0.078 ns (func, slow) | release 1.1 build | 80d47c1 |
-| hold, func and shift, every corner | at least 0 | sign-off: +0.032 ns (fast) | release 1.1 build | 80d47c1 |
-| slew, capacitance, fanout | the kit's limits | sign-off: every limit met (19 of 19 items) | release 1.1 build | 80d47c1 |
+| setup, func and shift, every corner | at least 0 | sign-off: +0.159 ns (func, slow) | release 1.2 build | a69c690 |
+| hold, func and shift, every corner | at least 0 | sign-off: +0.042 ns (shift, fast) | release 1.2 build | a69c690 |
+| slew, capacitance, fanout | the kit's limits | sign-off: every limit met (19 of 19 items) | release 1.2 build | a69c690 |
 | flow against sign-off, setup at global route | within 0.12 ns, safe side | 0.115 ns worse than extraction on average | `runs/correlation.rst` | ea84951 |
-| router violations, opens, shorts, DRC (main rules), LVS | none, clean | sign-off: routing, drc and lvs passed (extra DRC rules not run) | release 1.1 build | 80d47c1 |
-| static IR drop, fed at the TopMetal1 pins | at most 3% a rail | sign-off: passed (2 of 2 items); 0.17% in release 1.0 | release 1.1 build | 80d47c1 |
-| power on the workload (`test=workload`, typical corner) | reported | sign-off: 65.5 mW (85.3 mW in release 1.0) | release 1.1 build | 80d47c1 |
-| clk and axil_clk skew over both trees | within 0.43 ns | 0.309 ns (slow), 0.179 ns (fast); means 0.035 ns apart (slow), axil_clk 0.050 ns early (fast) | `scripts/clock_report.tcl`, release 1.1 build | 80d47c1 |
-| SRAM clock pins ahead of their drivers | 0.5 to 1.05 ns (slow) | 0.56 to 0.89 ns (slow), 0.21 to 0.40 ns (fast) | `scripts/clock_report.tcl`, release 1.1 build | 80d47c1 |
-| signal pins and port registers | as planned, within 100 um | 264 of 264 pins exactly as planned; 180 of 180 registers, at most 69.9 um | `scripts/check_floorplan.tcl`, release 1.1 build | 80d47c1 |
-| sliced registers | within 2 um of their sites | 1,888 of 1,888 | `scripts/check_floorplan.tcl`, release 1.1 build | 80d47c1 |
-| scan shift through all 8 chains | every bit | 8 of 8 chains (1,118 to 1,119 flops, and 609) | `scripts/scan_shift.sh`, release 1.1 build | 80d47c1 |
-| cycles a block (`bench_block_cycles`, workload) | at most 4,500 | 4,422 | sign-off bench, release 1.1 build | 80d47c1 |
-| 384-row frame period | at most 1,728,000 cycles | 1,722,344 (4,486 cycles a block) | `scripts/frame384.sh`, release 1.1 build | 80d47c1 |
-| frames/s at 384 rows | at least 60 | 67.7 from the workload figure; 66.8 from the 384-row frame | sign-off goals, `scripts/frame384.sh` | 80d47c1 |
-| placed cells | planned size 66,500 (the requirements' estimate was 33,000) | 66,079, 0.99 times the planned size, 2.00 times the estimate | `scripts/layout_report.tcl`, release 1.1 build | 80d47c1 |
-| die outline | 4:1, frozen | 3,976.8 x 994.14 um (3,953,496 um2), as frozen | sign-off goals, `scripts/check_floorplan.tcl` | 80d47c1 |
-| utilization | reported | 56.1% (cells and SRAMs over the core) | `scripts/check_floorplan.tcl`, release 1.1 build | 80d47c1 |
-| warp-blend latency | at most 12 cycles | 12 (assertions in every bench run) | bench, all runs | 80d47c1 |
-| coverage | 90% lines and branches | 100% lines, 99.26% branches | sign-off coverage | 082227f |
-| mutants | the sign-off's bars | default draw 29 of 30 and 20 of 20 control; draws 2 to 4 in `runs/mutants.rst` | sign-off mutants | 082227f |
+| router violations, opens, shorts, DRC (main rules), LVS | none, clean | sign-off: routing, drc and lvs passed (extra DRC rules not run) | release 1.2 build | a69c690 |
+| static IR drop, fed at the TopMetal1 pins | at most 3% a rail | sign-off: 0.11% (1.27 mV) on VDD, 0.10% (1.17 mV) on VSS (0.09% and 0.10% in release 1.1) | release 1.2 build, `make signoff` at d9a4520 | d9a4520 |
+| power on the workload (`test=workload`, typical corner) | goal at most 46 mW | sign-off: 43.03 mW (65.5 mW in release 1.1, 85.3 mW in release 1.0) | release 1.2 build | a69c690 |
+| clk and axil_clk skew over both trees | within 0.43 ns | 0.303 ns (slow), 0.160 ns (fast); means 0.077 ns apart (slow), axil_clk 0.012 ns early (fast) | `scripts/clock_report.tcl`, release 1.2 build | a69c690 |
+| SRAM clock pins ahead of their drivers | 0.5 to 1.05 ns (slow), at least 0.2 ns (fast) | 0.67 to 0.99 ns (slow), 0.23 to 0.45 ns (fast) | `scripts/clock_report.tcl`, release 1.2 build | a69c690 |
+| signal pins and port registers | as planned, within 100 um | 264 of 264 pins exactly as planned; 180 of 180 registers, at most 72.9 um | `scripts/check_floorplan.tcl`, release 1.2 build | a69c690 |
+| sliced registers | within 2 um of their sites | 1,888 of 1,888 | `scripts/check_floorplan.tcl`, release 1.2 build | a69c690 |
+| scan shift through all 8 chains | every bit | 8 of 8 chains (1,120 to 1,121 flops, and 609) | `scripts/scan_shift.sh`, release 1.2 build | a69c690 |
+| cycles a block (`bench_block_cycles`, workload) | at most 4,500 | 4,422 | sign-off bench, release 1.2 build | a69c690 |
+| 384-row frame period | at most 1,728,000 cycles | 1,722,344 (4,486 cycles a block) | `scripts/frame384.sh`, release 1.2 build | a69c690 |
+| frames/s at 384 rows | at least 60 | 67.7 from the workload figure; 66.8 from the 384-row frame | sign-off goals, `scripts/frame384.sh`, release 1.2 build | a69c690 |
+| placed cells | planned size 66,500 (the requirements' estimate was 33,000) | 61,689, 0.93 times the planned size, 1.87 times the estimate | `scripts/layout_report.tcl`, release 1.2 build | a69c690 |
+| die outline | 4:1, frozen | 3,976.8 x 994.14 um (3,953,496 um2), as frozen | sign-off goals, `scripts/check_floorplan.tcl`, release 1.2 build | a69c690 |
+| utilization | reported | 55.5% (cells and SRAMs over the core) | `scripts/check_floorplan.tcl`, release 1.2 build | a69c690 |
+| warp-blend latency | at most 12 cycles | 12 (assertions in every bench run) | bench, all runs | a69c690 |
+| coverage | 90% lines and branches | 100% lines, 99.26% branches | sign-off coverage, release 1.2 build, `make signoff` at d9a4520 | d9a4520 |
+| mutants | the sign-off's bars | 28 of 30 and 20 of 20 control (two survivors in `signoff/pending`); release 1.1's draws in `runs/mutants.rst` | sign-off mutants, release 1.2 build, `make signoff` at d9a4520 | d9a4520 |
 
 The power figure is the sign-off's, at typ_1p20V_25C, with the activity of the sustained workload run
 `test=workload` (`runs/workload.rst`), which also gives the throughput figure.
@@ -114,7 +113,7 @@ Changed since release 1.1:
   data on `axil_clk`, normalizer input slots, normalizer, vector store, warp field and queue, stream
   output and output sequencer. Each enable is the OR of its registers' load conditions, reset
   included. The derivation by group is in the specification's Power section, and the review of the
-  plan in `doc/design_review.rst` (G1 to G9). Power on the workload fell from 65.5 mW to 43.3 mW
+  plan in `doc/design_review.rst` (G1 to G9). Power on the workload fell from 65.5 mW to 43.0 mW
   (`runs/power_recovery.rst`).
 - Behaviour is unchanged: `make trace-compare` runs every bench test on the RTL of f08b968 and on the
   new RTL and finds every output port equal in every cycle. The testbench and its cases are locked
@@ -122,6 +121,13 @@ Changed since release 1.1:
 - Clock tree. The registers of every gated branch up to 2 mm across are clustered into full leaves
   after the tree is built, and gate taps move toward the root, together with their leaf's other late
   gates or sideways to a node of the right latency, until their registers meet the mean.
+- ECO. On the routed database, with sign-off's extraction, every gated branch whose registers lie
+  more than 0.14 ns from the mean of `clk` gets a tap of the right latency (`flow/clock_align.tcl`),
+  within every SRAM lead bound; clock repeaters go only on register clock wires, no longer in front
+  of clock gates. After its reroute the ECO writes the database and extracts it in a session of its
+  own (`flow/eco_probe.tcl`), logs the clock spread and mends any driver within 5% of the capacitance
+  limit, routing only the changed nets. Extraction in the ECO's own session had rewritten the routed
+  wires (`runs/power_recovery.rst`).
 - Records. `runs/signoff.rst` gives each release's worst setup and hold paths from its own run, and
   `doc/integration.rst` gives release 1.1's power, IR drop and antenna groups in place of release
   1.0's.
@@ -155,13 +161,13 @@ Open or not checked:
   most 70,832 cycles against its 72,000-cycle bound.
 - IR drop is static and fed over all 317 TopMetal1 pin shapes; the chip's own drop adds to it.
 - The LEF's antenna figures are whole-net totals on the pin layer, without a breakdown by layer.
-- Release 1.2 is not signed off (above). The misses of its second run, one driver at 302.2 fF and
-  the own clock report's 0.434 ns of skew and 0.174 ns of ref2 lead at the fast corner, stand in
-  `signoff/pending` until a run passes.
 - The mutant draw of the release 1.2 RTL leaves two survivors that the locked bench does not catch
   (`signoff/pending`, `doc/test_plan.rst`), and some terms of the gate enables are redundant in
   reachable states, so mutants there would survive too.
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm.
+- The ECO aligns the gated branches once, on the routed tree before its repair and reroute. Its probe
+  after the reroute logs the spread (0.303 ns in the release 1.2 build) but moves nothing, and its
+  second capacitance round has had no driver to mend in any run, so that path has not run yet.
 
 The block is flat, so its timing is flat: every path is timed in one netlist with the parasitics of
 the whole layout, and there is no partition whose budgets could disagree with the top.
