@@ -145,7 +145,8 @@ addr     name           access  contents
 0x04     FRAME_ROWS     RW      bits 8:0 frame height H (reset 384)
 0x08     STATUS         R/W1C   sticky stream errors, see below
 0x0C     FRAME_COUNT    RO      bits 15:0 output frames completed since ``rst_n``, wrapping
-0x10     CONFIG         RO      bits 4:0 LANES
+0x10     CONFIG         RO      bits 4:0 LANES, bits 15:8 REVISION
+0x14     MOTION         RO      bits 11:0 sum of \|dx\|, bits 27:16 sum of \|dy\| (revision 1)
 0x40     TABLE0         RW      blend coefficients 0 to 3, entry 0 in bits 7:0
 ...      ...            RW      one word for each four entries
 0x7C     TABLE15        RW      blend coefficients 60 to 63
@@ -174,6 +175,52 @@ bit  error
 A row length error is a ``tlast`` that is missing from the 64th beat of a row or present on another
 beat. A frame start error is a ``tuser`` that is missing from the first beat of a frame or present on
 another beat. STATUS and FRAME_COUNT read 0 while the ``clk`` domain is in reset.
+
+Revisions
+~~~~~~~~~
+
+REVISION tells software which design it talks to. Revision 0 is release 1.2 and earlier, in which
+MOTION is not implemented and address 0x14 reads 0 like every unlisted address. Revision 1 is release
+1.3, which adds MOTION by an ECO and changes nothing else at the ports or in any other register.
+
+Frame motion
+~~~~~~~~~~~~
+
+MOTION summarizes the tracked motion of one frame, so that the host can adapt persistence to probe
+motion. For the frame that it belongs to, bits 11:0 hold the sum of \|dx\| and bits 27:16 the sum of
+\|dy\| over the frame's 16 x H/16 block vectors as the peak search gives them, before interpolation.
+Bits 15:12 and 31:28 read 0. A start frame and a frame tracked with ``TRACK_EN`` = 0 have all vectors
+(0, 0), so their value is 0. The sums never wrap, since \|dx\| is at most L = (LANES - 1)/2, which is
+10 at 21 lanes, and \|dy\| at most 8, over at most 384 blocks (3,840 and 3,072).
+
+MOTION belongs to the last frame that FRAME_COUNT has counted. When FRAME_COUNT reads k after
+``rst_n``, MOTION holds the value of the k-th frame output since then, and before the first frame
+completes it reads 0. Both registers change together. Let the last ``out_`` beat of a frame be taken at
+rising edge B of ``clk``. FRAME_COUNT steps and MOTION takes the frame's value at edge B + 1. A read
+returns both as they were at the edge of its address handshake, so a read whose handshake is taken at
+an ``axil_clk`` edge at or before B + 1 returns the old values, and one taken at a later edge the new
+ones. Reads of FRAME_COUNT and MOTION are two transactions, so software that needs a matching pair
+reads FRAME_COUNT before and after MOTION and repeats when the two counts differ.
+
+========================================  ====================================================
+event                                     MOTION
+========================================  ====================================================
+``rst_n`` (the ``clk`` domain in reset)   reads 0 during the reset, and holds 0 after it until
+                                          the end of the first frame, a start frame, which
+                                          leaves it 0. Frames dropped by the reset give no value
+``axil_rst_n`` alone                      unchanged; no read is accepted while the slave is in
+                                          reset, and the first read after it returns the value
+                                          as it stands
+a frame's last ``out_`` beat at edge B    the frame's value from edge B + 1
+``TRACK_EN`` or ``FRAME_ROWS`` written    no effect on frames already begun; the value follows
+                                          the settings that each frame took at its first
+                                          ``cur_`` beat
+a write to MOTION                         ignored, like a write to any read-only register
+========================================  ====================================================
+
+The tracker can finish later frames before the output completes an earlier one (short frames with
+``out_tready`` held low), so each frame's value waits until its own last beat. The specification's
+*Frame motion* section gives the implementation.
 
 Concurrent requests
 -------------------
@@ -223,7 +270,7 @@ its clock after its reset pin falls until the third rising edge after it rises. 
 during a reset.
 
 While the ``clk`` domain is in reset, ``cur_tready``, ``ref_tready``, ``prev_tready`` and
-``out_tvalid`` are low, all frames in progress are dropped, and STATUS and FRAME_COUNT read 0. The CSR
+``out_tvalid`` are low, all frames in progress are dropped, and STATUS, FRAME_COUNT and MOTION read 0. The CSR
 registers keep their values, and the CSR slave goes on answering. After release the inputs discard
 beats until one with ``tuser``, and the first frame is a start frame.
 

@@ -245,6 +245,32 @@ The vector store keeps three block rows of (dx, dy, class), 16 entries each, add
 block row mod 3. The tracker may start global block row t only when the output no longer needs global
 block row t-3, that is when the output has finished every row whose field or class uses it.
 
+Frame motion
+~~~~~~~~~~~~
+
+Revision 1 adds the ``MOTION`` register (*Interface*, *Frame motion*). Its value for a frame is
+
+    MOTION = (sum of \|dy\|) x 65536 + (sum of \|dx\|),
+
+over the frame's block vectors as they are written to the vector store. The sums are taken where the
+vectors are written and handed to the output's frame end through a queue:
+
+* An accumulator of two 12-bit sums adds \|dx\| and \|dy\| of each vector that the normalizer writes.
+  Vectors written for a start frame or with ``TRACK_EN`` = 0 are (0, 0) and add nothing.
+* The write of column 15 of a frame's last block row ends the frame. Its sums, this vector included,
+  go into the next entry of a four-entry queue, and the accumulator starts again from 0.
+* At the frame end of the output (``FRAME_COUNT`` steps), ``MOTION`` takes the oldest entry.
+
+The frame queue holds four frames, and a frame's vectors are all written before its last output row
+can start, so no entry is overwritten before it is read and none is read before it is written. Frames
+are tracked and output in the same order, so the entry read is always the frame's own. ``rst_n`` clears
+the accumulator, both queue pointers and ``MOTION``. The queue entries are not reset.
+
+The accumulator and the queue's write pointer load on vector writes and on the reset, which no clock
+gate of the design covers together, so they are clocked from the free ``clk`` tree. The queue entries
+load only on vector writes, under the vector store's write gate. ``MOTION`` and the read pointer load on
+the output's frame end and on the reset, under the status gate, whose enable holds both.
+
 Tracking
 --------
 
@@ -422,7 +448,7 @@ edge at which the reset takes effect and drive their pins without a gate.
 
 * ``clk`` domain alone: every stream input and the output stop (``*_tready`` and ``out_tvalid`` low),
   all counters and queues clear, and the next frame after release is a start frame. The CSR registers
-  keep their values. ``STATUS`` and ``FRAME_COUNT`` read 0 while the domain is in reset.
+  keep their values. ``STATUS``, ``FRAME_COUNT`` and ``MOTION`` read 0 while the domain is in reset.
 * ``axil_clk`` domain alone: the CSR slave drops every transaction in progress, ``CTRL`` and
   ``FRAME_ROWS`` return to their reset values, and the table keeps its contents. Frames already started
   keep their settings. A frame that starts while the slave is in reset takes the reset values.
