@@ -28,7 +28,8 @@ run                      sessions                         what it adds
                                                           activity
 ``test=worstfield``      worstfield                       throughput with the worst field at 13 lanes
 ``test=stalls +seed=2``  workload, prevlag, workload      25% idle inputs and random ``out_tready`` bursts
-                                                          of up to 48 cycles, then swept stalls alone
+                                                          of up to 48 cycles, a lagging ``prev_`` over
+                                                          80-row frames, then swept stalls alone
 ``test=reset_clk``       reset_b, reset_c, reset_b        ``rst_n`` in mid-frame, through the synchronizer
                                                           and bypassed in test mode
 ``test=reset_axil``      reset_a                          ``axil_rst_n`` in mid-frame with transactions open
@@ -42,10 +43,12 @@ run                      sessions                         what it adds
 ``test=enables``         enables, reflag                  ``TRACK_EN``, ``BLEND_EN`` and a lagging ``ref_``
 =======================  ===============================  ==================================================
 
-Every run is short: the twelve take 21 to 23 s together in Verilator (``rtl_simulation_s`` of the
-bench check, 23.4 s and 21.2 s in two runs with the tablewrite session), under the sign-off's 40 s, because the mutant and
-gate-level checks repeat them. The sign-off allows twelve runs, so the table writes are a session of the
-register run rather than a run of their own.
+Every run is short, because the mutant and gate-level checks repeat them, and the sign-off asks for
+the twelve to stay under 40 s together in Verilator (``rtl_simulation_s`` of the bench check). With
+the 32-row prevlag case they took 21 to 23 s. The 80-row case adds 297,818 cycles to the stall run (1,345,461 against
+1,047,643). Run alone twice with each case, in turn on one machine, the stall run took 7.6 and 8.5 s
+against 6.8 and 6.3 s. The sign-off allows twelve runs, so the table writes are a session of the
+register run, and the lagging ``prev_`` stays a session of the stall run, rather than runs of their own.
 
 Cases
 -----
@@ -72,8 +75,9 @@ malformed     3       junk before the first ``tuser``, short and long rows, a mi
 markers_a/b   3       flipped ``tlast`` and ``tuser`` that move no data
 enables       5       every combination of ``TRACK_EN`` and ``BLEND_EN``
 reflag        7       ``ref_`` four frames behind ``cur_`` while tracking is off, then in step
-prevlag       2       ``prev_`` sent only as late as the output allows (row y + 8 after output
-                      row y - 1), with the field at dy = +8 on top and -8 below
+prevlag       3       80 rows: a start frame, an untracked frame and a tracked frame whose block
+                      rows 0 to 3 move by dy = +8 and block row 4 by -8, with ``prev_`` sent
+                      only as late as the output allows (row y + 8 after output row y - 1)
 reset_a/b/c   2 or 3  short sessions for the reset and register runs
 count         12      untracked 16-row frames, so that ``FRAME_COUNT`` reaches 12
 tablewrite    3       32 rows of exact block copies (score class 7 everywhere), frame 1 lifted by
@@ -84,6 +88,22 @@ tablewrite    3       32 rows of exact block copies (score class 7 everywhere), 
 The cases lanes13 and lanes21 serve ``scripts/lanes_check.sh`` (``make lanes-check``), which builds the
 model and the RTL at 13 and 21 lanes and compares them. The case frame384 is written only on demand,
 by ``scripts/frame384.sh`` (``make frame384``), which runs four frames of 384 rows.
+
+Lagging persisted stream
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output may begin row y only once the persisted rows up to min(y + 8, H - 1) of its frame are in
+(*Specification*, Slot rules). In the prevlag case the bench releases persisted row y + 8 only when
+``out_`` has taken row y - 1, so every output row waits for its last persisted row. A design that
+begins a row too early samples whatever the ring slot held before, and the output beats show it.
+
+The rows that the output waits for are counted across frames from ``rst_n`` (*Specification*, Ring
+positions). The case runs three frames of 80 rows, the tallest of the bench, and the untracked frame
+in the middle moves the persisted base to 80. The tracked frame's rows 0 to 39 then wait for global
+prev rows 88 to 127, where bit 6 of the count is set. Its rows 0 to 55 sample at qy = +31, with three
+quarters of the weight on row y + 8, the row that arrives last. In every other case ``prev_`` runs
+ahead of the output, so a count that is 64 rows too low changes nothing there. Row 0 of a tracked
+frame also waits for its block row to be tracked, so its persisted rows are in before it begins.
 
 Checks
 ------
@@ -165,29 +185,33 @@ power       the activity of ``test=workload`` on the final netlist
 The draws of the mutant check, their survivors and what was done about them are in ``runs/mutants.rst``.
 The workload's throughput and activity are in ``runs/workload.rst``.
 
-Since release 1.2 the testbench and its cases are locked, and a change of the RTL that must not change
-behaviour, such as the clock gates of release 1.2, is held to the RTL of release 1.1 by
-``scripts/trace_compare.sh`` (``make trace-compare``). It runs the twelve bench runs on both RTLs,
-traces every output port with Verilator's own VCD and compares the traces change by change, and
-fails on the first port that differs. Its self-test delays ``out_tvalid`` by one cycle, which ten of
-the twelve bench runs alone do not catch.
+Release 1.2 locked the testbench and its cases, and the prevlag case is the one change since then
+(*Lagging persisted stream*). A change of the RTL that must not change behaviour, such as the clock
+gates of release 1.2, is held to the RTL of release 1.1 by ``scripts/trace_compare.sh`` (``make
+trace-compare``). It runs the twelve bench runs on both RTLs, traces every output port with
+Verilator's own VCD and compares the traces change by change, and fails on the first port that
+differs. Its self-test delays ``out_tvalid`` by one cycle, which ten of the twelve bench runs alone
+do not catch.
 
 Results
 -------
 
-We ran the three function checks with the bench as it stands, each as ``signoff run signoff/spf.toml
---only CHECK -j 4`` with an output folder of its own, the commands of ``make bench``, ``make coverage`` and
-``make mutants`` apart from the folder. All three passed:
+We ran the function checks with the bench as it stands, with the 80-row prevlag case, each as
+``signoff run signoff/spf.toml --only CHECK -j 4`` with an output folder of its own, the commands of
+``make bench``, ``make coverage`` and ``make mutants`` apart from the folder. All passed:
 
 =====================  ==========================================================================
 check                  result
 =====================  ==========================================================================
-lock, design, bench    12 of 12 runs BENCH PASS (16 of 16 items), ``bench_block_cycles`` 4,422,
-                       ``rtl_simulation_s`` 21.2
-coverage               100% of 1,094 lines, 99.26% of branches (540 of 544, the warp field branches of
+lock, design           2 of 2 and 14 of 14 items
+bench                  12 of 12 runs BENCH PASS (16 of 16 items), ``bench_block_cycles`` 4,422,
+                       ``rtl_simulation_s`` 37.3 on a shared machine, where the same check read
+                       41.3 with the 32-row case
+coverage               100% of 1,120 lines, 99.26% of branches (535 of 539, the warp field branches of
                        *Known weaknesses*)
-mutants, default draw  29 of 30 over all modules, 20 of 20 in control logic
-mutants, draws 2 to 4  26, 26 and 26 of 30, and 19, 19 and 17 of 20 (``runs/mutants.rst``)
+mutants, default draw  29 of 30 over all modules, 20 of 20 in control logic, 430 s
+mutants, draws 2 to 4  26, 26 and 26 of 30, and 19, 19 and 17 of 20 (``runs/mutants.rst``), with the
+                       32-row prevlag case and not run again
 =====================  ==========================================================================
 
 The readiness checks print each session's longest waits. Over the twelve runs, and in the bench on the
@@ -212,6 +236,38 @@ entry was blended in the write's cycle and the earliest with the new entry in th
 34 pixels that were blended in a write's cycle took the old entry. 32 of the 36 writes had a pixel of a
 changed entry in the cycle after them, at pixels 1 to 3 of a row start, 124 and 125 in mid-row and 252
 and 253 at a row end.
+
+In the prevlag session of the stall run ``ref_tready`` stayed low for up to 76,381 cycles with a beat
+waiting. The 72,000-cycle bound is judged only with every input valid and ``out_tready`` high. Here
+the lagging ``prev_`` and the idle inputs slow each turn, so a block-row step, and with it the wait of
+``ref_``, takes longer. The 32-row case never filled the ``ref_`` ring, so it showed no such wait.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+With the 32-row prevlag case the default draw on the release 1.2 RTL left two survivors. One is now
+caught and the other is equivalent:
+
+- Bit 6 of ``prev_base_q + last_input_row_q`` stuck at 0 in the output sequencer's
+  ``prev_rows_needed_q`` (``spf_outp_seq.sv:302``, mutant 29 of the draw) lowers the count of
+  persisted rows that an output row waits for by 64 wherever the sum has bit 6 set, so those rows
+  begin before their last persisted row is in. The stall run now fails on it with 202 mismatching
+  beats, the first 4 to 9 beats of the tracked frame's rows 1 to 39. Rows 8 and 24 are not among them,
+  because they wait for their block row to be tracked::
+
+     MISMATCH frame 2 row 1 beat 0 (out beat 10304, cycle 602287): got tuser 0 tlast 0 tdata b39c838a, expected tuser 0 tlast 0 tdata af9b8b8e
+
+- The ``cur_`` input's ``first_q`` after a frame opens stuck at 0 (``spf_stream_in.sv:123``, mutant 4)
+  can't be seen at the ports. The descriptor marks a start frame when the frame is the first after
+  ``rst_n`` or when its height differs from the height of the frame before, which ``rst_n`` sets to 0.
+  The mutant drops the first of these terms. A height of 0 can't reach the input, since the
+  specification allows heights of 16 to 384 (*Specification*, Frames and streams), and ``FRAME_ROWS``
+  stores every write as 16 to 384 and resets to 384 (*Interface*, Registers). So the first frame after
+  ``rst_n`` differs in height from 0 and is a start frame with or without the term, and every later
+  frame is judged on its height alone in both. The check's prover starts from a state of zeros, in
+  which ``FRAME_ROWS`` holds 0 until the first ``axil_rst_n`` or write and a frame can open with that
+  height. The interface defines ``FRAME_ROWS`` only from its reset or a write on, so no allowed input
+  sequence reaches that state. The mutant stays in ``signoff/pending`` with this reason.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -255,7 +311,7 @@ Known weaknesses
   a block-row step there takes about 71,760 cycles. Frames of 384 rows run only outside sign-off.
 - The bench runs at 13 lanes only, since sign-off builds the design without parameter overrides. 21
   lanes are covered by ``make lanes-check``, outside sign-off.
-- The bench's frames are at most 64 rows tall. A whole 384-row frame runs only in ``make frame384``,
+- The bench's frames are at most 80 rows tall. A whole 384-row frame runs only in ``make frame384``,
   outside sign-off, and ``FRAME_COUNT`` is never read above 12, so its wrap at 65,536 is not tested.
 - Table writes during blending are judged only with ``out_tready`` held high, where the cycle of each
   pixel's table read is known from the pins. Four of the 36 writes check no pixel in the cycle after
@@ -270,10 +326,9 @@ Known weaknesses
   not a 384-row frame.
 - Scan shift is tested only by ``scripts/scan_shift.sh`` on the netlist, and test mode in the bench
   only as the reset bypass.
-- The mutant draw of the release 1.2 RTL leaves two survivors that the locked bench can't be changed
-  to catch in that release: the value of the ``cur_`` input's ``first_q`` after a frame opens stuck at
-  0 (the same mutant as release 1.1's), and bit 6 of ``prev_base_q + 12`` in the output sequencer's
-  ``prev_rows_needed_q`` stuck at 0. Both stand in ``signoff/pending`` under project keys.
+- The default mutant draw of the release 1.2 RTL leaves one survivor, the ``cur_`` input's
+  ``first_q`` after a frame opens stuck at 0, which no allowed input can reveal (*Mutant survivors*).
+  It stands in ``signoff/pending`` under a project key.
 - Some terms of the new clock gates' enables are redundant in every reachable state, or show only
   after a one-cycle reset, which the bench never applies: the warp field's column-load mark, the warp
   queue's beat-in-progress term, and the frame queue's cycle after reset. Mutants there would survive;

@@ -517,23 +517,34 @@ def case_count():
 
 
 def case_prevlag():
-    # Rows 0 to 7 sample up to row y + 8 and rows 24 to 31 down to row y - 8.
+    # The untracked frame takes the global prev row count to 80, so rows 0 to 39 of the tracked frame
+    # wait for global prev rows 88 to 127, which have bit 6 set. Rows 0 to 55 sample up to row y + 8
+    # and rows 72 to 79 down to row y - 8.
     rng = np.random.default_rng(1414)
-    rows = 32
+    rows = 80
+    blocks = rows // 16
     scene = SpeckleScene(rng, rows)
     first = scene.image(0.0, 0.0, decorrelation=0)
-    target = np.zeros((rows // 16, 16, 2), dtype=np.int64)
-    for bx in range(16):
-        target[0, bx] = feasible(((bx * 3) % 5 - 2, 8), bx, 0, rows // 16)
-        target[1, bx] = feasible(((bx * 2) % 5 - 2, -8), bx, 1, rows // 16)
-    frames = [first, block_copy(first, target, rng, noise=2.0)]
-    session = dma_session(frames, [setting(rows)] * 2, plausible_table())
+    second = scene.image(0.0, 0.0, decorrelation=0.08)
+    target = np.zeros((blocks, 16, 2), dtype=np.int64)
+    for by in range(blocks):
+        for bx in range(16):
+            if by < blocks - 1:
+                target[by, bx] = feasible(((bx * 3 + by) % 5 - 2, 8), bx, by, blocks)
+            else:
+                target[by, bx] = feasible(((bx * 2) % 5 - 2, -8), bx, by, blocks)
+    frames = [first, second, block_copy(second, target, rng, noise=2.0)]
+    words = [setting(rows), setting(rows, track_en=False), setting(rows)]
+    session = dma_session(frames, words, plausible_table())
 
     def check(result):
-        field = result["frames"][1]["field"]
+        starts = [frame["start"] for frame in result["frames"]]
+        require(starts == [True, False, False], f"prevlag: start frames {starts}")
+        require(not np.any(result["frames"][1]["field"]), "prevlag: the untracked frame has vectors")
+        field = result["frames"][2]["field"]
         expect_vectors(field, target, label="prevlag")
         _, qy = model.field_quarter(field, rows)
-        require(np.all(qy[:8] == 31) and np.all(qy[24:] == -32), "prevlag: outer rows do not reach the clamps")
+        require(np.all(qy[:56] == 31) and np.all(qy[72:] == -32), "prevlag: outer rows do not reach the clamps")
     return session, check
 
 
