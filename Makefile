@@ -134,20 +134,37 @@ coverage:
 lanes-check:
 	scripts/lanes_check.sh 13 21
 
-frame384:
-	scripts/frame384.sh
-
-fourstate:
-	scripts/fourstate.sh
-
-# Every output port of the working tree's RTL against that of REF (release 1.1 unless given), cycle by
-# cycle over the bench's runs. SELFTEST=delay delays out_tvalid in the copy and must fail.
-trace-compare:
+# Every output port of the patched copy's RTL (NEW_SRC, the motion copy unless given) against that of
+# REF (release 1.2 unless given), cycle by cycle over the working tree's bench runs. Only REVISION may
+# differ, in csr_rdata bits 15:8 while they hold a CONFIG read. SELFTEST=delay delays out_tvalid and
+# SELFTEST=config sets CONFIG bit 16 in the copy, and each must fail.
+trace-compare: motion-src
 	scripts/trace_compare.sh
+
+# ECO SOURCES
+# Release 1.2's sources with an ECO's patch applied, in a copy under build/ that the ECO's sign-off
+# configuration names.
+MOTION_SRC := build/motion_src
+MOTION_SOURCES := $(shell find rtl tb model tests -type f | sort) design.json scripts/model_selftest.py eco/motion.patch \
+  scripts/eco_apply.sh
+
+.PHONY: motion-src motion-bench
+
+$(eval $(call content_stamp,motion_src,$(MOTION_SOURCES),))
+
+$(MOTION_SRC)/applied: $(STAMPS)/motion_src.sha
+	scripts/eco_apply.sh eco/motion.patch $(MOTION_SRC)
+	touch $@
+
+motion-src: $(MOTION_SRC)/applied
+
+motion-bench: $(MOTION_SRC)/applied
+	signoff run signoff/spf_motion.toml --only design,bench --out build/signoff/motion_bench -j $(SIGNOFF_J)
 
 # The test command of the README: function first, coverage included since the RTL freeze, then the
 # flow through global placement with its own checks and the early sign-off run on the placed database.
-ci: model-check pin-plan-check bench mutants coverage fourstate place check-flow early check-floorplan
+# motion-bench applies the ECO patch to a copy and runs the patched bench.
+ci: model-check pin-plan-check bench motion-bench mutants coverage fourstate place check-flow early check-floorplan
 
 # ECO
 # Repairs the routed database with its extracted parasitics, then the eco variant takes the final
@@ -169,37 +186,113 @@ $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	  PATHS=$(ECO_REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/eco/6_signoff_view.log
 	touch $@
 
+# MOTION ECO
+# Revision 1 on release 1.2's final database: the patched RTL's synthesis for the equivalence check, a
+# synthesis of the changed logic alone (eco/motion_delta.sv on the patched spf_motion), and the ECO
+# that adds it to the database as the motion variant.
+MOTION_RESULTS := $(WORK)/results/ihp-sg13g2/spf/motion
+MOTION_REPORTS := $(WORK)/reports/ihp-sg13g2/spf/motion
+MOTION_DELTA_WORK := $(WORK)/motion_delta
+MOTION_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MOTION_SRC)/design.json"))["files"]))')
+
+.PHONY: motion-synth motion-delta motion-eco
+
+$(eval $(call content_stamp,motion_eco,eco/motion.tcl eco/motion_delta.sv flow/pre_grt.tcl flow/rc.tcl \
+  scripts/timing_correlation.tcl,))
+
+# The patched RTL's own stamp, so that a change of the patch's bench alone leaves the layout be
+$(STAMPS)/motion_rtl.sha: $(MOTION_SRC)/applied FORCE
+	@sha256sum $(MOTION_SRC)/rtl/*.sv | sed 's| $(MOTION_SRC)/| |' | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/motion_synth.done: $(STAMPS)/motion_rtl.sha $(STAMPS)/synth.sha
+	$(ORFS) FLOW_VARIANT=motion RTL_FILES="$(abspath $(MOTION_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/motion_delta.done: $(STAMPS)/motion_rtl.sha $(STAMPS)/motion_eco.sha $(STAMPS)/synth.sha
+	rm -rf $(MOTION_DELTA_WORK)
+	$(ORFS) WORK_HOME=$(MOTION_DELTA_WORK) DESIGN_NAME=spf_motion_delta \
+	  VERILOG_FILES="$(abspath $(MOTION_SRC)/rtl/spf_pkg.sv $(MOTION_SRC)/rtl/spf_motion.sv eco/motion_delta.sv)" \
+	  do-yosys-canonicalize do-yosys
+	mkdir -p $(MOTION_RESULTS)
+	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_verilog $(MOTION_DELTA_WORK)/results/ihp-sg13g2/spf/base/1_2_yosys.v; write_json $(MOTION_RESULTS)/motion_delta.json"
+	cp $(MOTION_DELTA_WORK)/reports/ihp-sg13g2/spf/base/synth_stat.txt $(MOTION_RESULTS)/motion_delta_stat.txt
+	touch $@
+
+$(STAMPS)/motion.done: $(STAMPS)/eco.done $(STAMPS)/motion_delta.done $(STAMPS)/motion_synth.done
+	mkdir -p $(MOTION_RESULTS) $(MOTION_REPORTS) $(WORK)/logs/ihp-sg13g2/spf/motion
+	$(ORFS) FLOW_VARIANT=motion run RUN_SCRIPT=$(ROOT)/eco/motion.tcl MOTION_START=$(ECO_RESULTS)/6_final.odb \
+	  MOTION_DELTA=$(MOTION_RESULTS)/motion_delta.json
+	$(ORFS) FLOW_VARIANT=motion do-6_report do-gds
+	cp $(RESULTS)/slices.tsv $(MOTION_RESULTS)/
+	rm -f $(MOTION_REPORTS)/6_signoff_view.rpt
+	ODB=$(MOTION_RESULTS)/6_final.odb WORK_DIR=$(MOTION_RESULTS) OUT=$(MOTION_REPORTS)/6_signoff_view.tsv \
+	  PATHS=$(MOTION_REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/motion/6_signoff_view.log
+	touch $@
+
+motion-synth: $(STAMPS)/motion_synth.done
+motion-delta: $(STAMPS)/motion_delta.done
+motion-eco: $(STAMPS)/motion.done
+
 # FINAL DATABASE CHECKS
-# The checks read the eco variant, which is the one signed off.
+# The checks read the eco variant, release 1.2's database, or with VARIANT=motion the motion ECO's
+# database and the patched sources.
+VARIANT ?= eco
+ifeq ($(VARIANT),motion)
+FINAL := $(MOTION_RESULTS)
+FINAL_STAMP := $(STAMPS)/motion.done
+CHECK_SOURCES := $(MOTION_SRC)
+SOURCES_STAMP := $(MOTION_SRC)/applied
+else
 FINAL := $(ECO_RESULTS)
+FINAL_STAMP := $(FINAL_STAMP)
+CHECK_SOURCES := .
+SOURCES_STAMP :=
+endif
 FINAL_ODB = $(FINAL)/6_final.odb
 
-check-final: $(STAMPS)/eco.done
+# RTL checks, on the sources of the variant
+frame384: $(SOURCES_STAMP)
+	SOURCES=$(CHECK_SOURCES) WORK=$(WORK)/scripts/frame384_$(VARIANT) scripts/frame384.sh
+
+fourstate: $(SOURCES_STAMP)
+	SOURCES=$(CHECK_SOURCES) WORK=$(WORK)/scripts/fourstate_$(VARIANT) scripts/fourstate.sh
+
+
+check-final: $(FINAL_STAMP)
 	ODB=$(FINAL_ODB) CONFIG=flow/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # ODB names another stage's database, for example make scan-shift ODB=$(RESULTS)/3_place.odb.
 ODB ?= $(FINAL_ODB)
 
-scan-shift: $(STAMPS)/eco.done
+scan-shift: $(FINAL_STAMP)
 	scripts/scan_shift.sh $(ODB)
 
-clock-report: $(STAMPS)/eco.done
+clock-report: $(FINAL_STAMP)
 	ODB=$(FINAL_ODB) SPEF_SLOW=$(FINAL)/extracted.slow.spef SPEF_FAST=$(FINAL)/extracted.fast.spef \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
-layout-report: $(STAMPS)/eco.done
+# Tap wire and CLK slew of every clock gate at the slow corner. The target reads the final database as
+# it stands and has no eco stamp to wait for, so a report on a released layout never starts the ECO.
+.PHONY: gate-wires
+gate-wires: $(FINAL_STAMP)
+	ODB=$(FINAL_ODB) SPEF_SLOW=$(FINAL)/extracted.slow.spef \
+	  openroad -exit -no_init -no_splash scripts/gate_clock_wires.tcl
+
+layout-report: $(FINAL_STAMP)
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
 
 # Cells by unit from synthesis and by class from the final database, for the specification's Size section
-size-report: $(STAMPS)/eco.done
+size-report: $(FINAL_STAMP)
 	ODB=$(FINAL_ODB) NETLIST=$(RESULTS)/1_2_yosys.v WORK=$(WORK)/size scripts/size_report.sh
 
 # Each own check on a bad input, which it must fail
-selftest-checks:
+selftest-checks: motion-src
 	scripts/selftest_checks.sh $(WORK)
 
 # The routed block's picture in runs/, drawn from the GDS
-picture: $(STAMPS)/eco.done
+picture: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/6_final.gds runs/routed.png \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -208,20 +301,27 @@ picture: $(STAMPS)/eco.done
 # when any of them fails. Each own check runs even after an earlier one failed.
 OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384
 
-own-checks: $(STAMPS)/eco.done
+own-checks: $(FINAL_STAMP)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN CHECKS PASS"
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL ($(VARIANT)):$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS ($(VARIANT))"
 
+# Release 1.2's database is signed off while the motion ECO runs beside it, then the ECO's database.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 signoff: $(STAMPS)/eco.done
 	@status=0; \
+	mkdir -p $(WORK)/logs; \
+	$(MAKE) --no-print-directory motion-eco > $(WORK)/logs/motion_eco.log 2>&1 & motion=$$!; \
 	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks VARIANT=eco || status=1; \
+	wait $$motion || { status=1; echo "motion ECO failed, see $(WORK)/logs/motion_eco.log"; }; \
+	tail -5 $(WORK)/logs/motion_eco.log; \
+	signoff run signoff/spf_motion.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks VARIANT=motion || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

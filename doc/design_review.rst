@@ -214,3 +214,52 @@ access while gated, enable timing, hold at the gates, the SRAM clock lead and ``
      - low
      - each slot's gate takes the free clock
      - clock report, gated branch table
+
+Revision 1: frame motion
+------------------------
+
+Release 1.3 adds the ``MOTION`` register by an ECO (specification, *Frame motion*). The change was
+reviewed from the requirements and its specification alone, with the cases of a start frame and a
+height change, ``TRACK_EN`` toggled between frames, a read in the cycle in which ``MOTION`` changes and
+after each reset, ``rst_n`` alone in mid-frame, the new registers behind their clock gates, scan shift,
+the ``clk`` to ``axil_clk`` read path, the queue's depth and the sums' range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - 16-row frames: a tracked frame, then a frame with ``TRACK_EN`` = 0 written during it. If the
+       zero vectors of the untracked frame could be written before the normalizer's last vector of the
+       tracked one, the queue would take the tracked frame's sum without that vector and give the
+       untracked frame a nonzero value.
+     - high
+     - none needed in the RTL: a start or untracked block row starts only once the rows-done count
+       has caught up, so vector writes reach the store in block order. The specification now states
+       this order as part of *Frame motion*.
+     - patched bench ``enables`` and ``heights`` (``MOTION`` against the model at every frame end)
+   * - M2
+     - ``rst_n`` falls; the unit reset rises at the third edge. The specification did not say which
+       read first returns 0, and the synchronous clear of ``MOTION`` lands one edge later.
+     - medium
+     - ``MOTION`` is masked by the unit reset as ``FRAME_COUNT`` is; the table of *Frame motion* gives
+       the first read that returns 0
+     - patched bench ``reset_clk`` (reads around the reset edges)
+   * - M3
+     - The ECO adds 148 ``clk`` registers. Stitched where they are placed, one chain would be 148
+       flops longer than the rest; left out of scan, the shift check would still pass.
+     - medium
+     - the ECO shares them out over chains 0 to 6, 21 or 22 each, and hangs them on new leaves of the
+       branches that the specification names
+     - own check ``make scan-shift VARIANT=motion``, sign-off timing and skew of the ECO database
+   * - M4
+     - The revision note said that nothing changes in any other register, while ``CONFIG`` bits 15:8
+       read 1.
+     - low
+     - reworded: revision 1 adds ``MOTION`` and sets ``REVISION``
+     - patched bench ``csr``; ``make trace-compare`` (only ``CONFIG`` bits 15:8 differ)

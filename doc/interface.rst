@@ -181,7 +181,8 @@ Revisions
 
 REVISION tells software which design it talks to. Revision 0 is release 1.2 and earlier, in which
 MOTION is not implemented and address 0x14 reads 0 like every unlisted address. Revision 1 is release
-1.3, which adds MOTION by an ECO and changes nothing else at the ports or in any other register.
+1.3, which adds MOTION by an ECO and sets REVISION to 1 in CONFIG. Nothing else changes at the ports or
+in the registers.
 
 Frame motion
 ~~~~~~~~~~~~
@@ -205,9 +206,12 @@ reads FRAME_COUNT before and after MOTION and repeats when the two counts differ
 ========================================  ====================================================
 event                                     MOTION
 ========================================  ====================================================
-``rst_n`` (the ``clk`` domain in reset)   reads 0 during the reset, and holds 0 after it until
-                                          the end of the first frame, a start frame, which
-                                          leaves it 0. Frames dropped by the reset give no value
+``rst_n`` (the ``clk`` domain in reset)   a read taken at the edge at which the reset takes
+                                          effect returns the old value, and every later read
+                                          during the reset returns 0, as for FRAME_COUNT. After
+                                          the reset MOTION holds 0 until the end of the first
+                                          frame, a start frame, which leaves it 0. Frames
+                                          dropped by the reset give no value
 ``axil_rst_n`` alone                      unchanged; no read is accepted while the slave is in
                                           reset, and the first read after it returns the value
                                           as it stands

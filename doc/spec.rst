@@ -261,9 +261,15 @@ vectors are written and handed to the output's frame end through a queue:
   go into the next entry of a four-entry queue, and the accumulator starts again from 0.
 * At the frame end of the output (``FRAME_COUNT`` steps), ``MOTION`` takes the oldest entry.
 
-The frame queue holds four frames, and a frame's vectors are all written before its last output row
-can start, so no entry is overwritten before it is read and none is read before it is written. Frames
-are tracked and output in the same order, so the entry read is always the frame's own. ``rst_n`` clears
+A frame's vectors are all written before its last output row can start, so no entry is read before it
+is written. Vector writes reach the store in block order across frames, because a block row of a start
+frame or of a frame with tracking off starts only once every vector of the block rows before it has
+been written (the tracker's rows-done count has caught up). Frames are tracked and output in the same
+order, so the entry read is always the frame's own. Four entries never overflow. The last block row
+of frame m + 4 lies at least four block rows after that of frame m, so by the vector store's rule it
+can start only once the output no longer needs a block row of frame m + 1, and the output finishes
+with such a row only after frame m's last beat has left the block. So at frame m's end at most frames
+m to m + 3 hold entries. ``rst_n`` clears
 the accumulator, both queue pointers and ``MOTION``. The queue entries are not reset.
 
 The accumulator and the queue's write pointer load on vector writes and on the reset, which no clock

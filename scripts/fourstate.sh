@@ -21,11 +21,12 @@ models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$root/tb/models/sg13g2_slgcp_1.v"
 )
-bench=$root/tests/spf_fourstate_tb.sv
+sources=${SOURCES:-.}    # a folder with design.json and tests/, such as an ECO's copy
 
 cd "$root" || fail "cannot enter $root"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the RTL file list from design.json"
+bench=$sources/tests/spf_fourstate_tb.sv
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$sources/design.json") \
+  || fail "cannot read the RTL file list from $sources/design.json"
 for file in "${models[@]}" "$bench" $rtl; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -7,6 +7,7 @@ jobs=${JOBS:-4}
 build_seconds=${BUILD_SECONDS:-1200}
 run_seconds=${RUN_SECONDS:-1800}
 period_limit=${PERIOD_LIMIT:-1728000}    # 24 block rows of 72,000 cycles
+sources=${SOURCES:-.}                     # a folder with design.json, tb/ and model/, such as an ECO's copy
 
 fail() {
   echo "frame384: FAIL $*" >&2
@@ -26,9 +27,10 @@ models=(
 )
 
 cd "$root" || fail "cannot enter $root"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the RTL file list from design.json"
-for file in "${models[@]}" $rtl tb/spf_tb_source.sv tb/spf_tb.sv model/gen_cases.py; do
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$sources/design.json") \
+  || fail "cannot read the RTL file list from $sources/design.json"
+bench=("$sources/tb/spf_tb_source.sv" "$sources/tb/spf_tb.sv")
+for file in "${models[@]}" $rtl "${bench[@]}" "$sources/model/gen_cases.py"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work" || fail "cannot create $work"
@@ -37,7 +39,7 @@ mkdir -p "$work" || fail "cannot create $work"
 # The bench reads tests/cases/NAME from its working folder, so the case is written under the
 # scratch folder and the bench runs there.
 rm -rf "$work/tests"
-timeout 600 python3 model/gen_cases.py --out "$work/tests/cases" frame384 > "$work/gen_cases.log" 2>&1 \
+timeout 600 python3 "$sources/model/gen_cases.py" --out "$work/tests/cases" frame384 > "$work/gen_cases.log" 2>&1 \
   || { tail -5 "$work/gen_cases.log" >&2; fail "gen_cases.py failed, see $work/gen_cases.log"; }
 for file in cur ref prev out table frames counts status; do
   [ -f "$work/tests/cases/frame384/$file.hex" ] || fail "gen_cases.py wrote no $file.hex"
@@ -48,7 +50,7 @@ start=$(date +%s)
 rm -rf "$work/obj"
 timeout "$build_seconds" verilator --binary --timing -O3 -j "$jobs" -Wno-fatal \
   -Wno-lint -Wno-style --top-module spf_tb -Mdir "$work/obj" -o spf_tb +define+FUNCTIONAL \
-  "${models[@]}" $rtl tb/spf_tb_source.sv tb/spf_tb.sv > "$work/build.log" 2>&1
+  "${models[@]}" $rtl "${bench[@]}" > "$work/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "verilator timed out after $build_seconds s"
 if [ $status -ne 0 ] || [ ! -x "$work/obj/spf_tb" ]; then

@@ -275,11 +275,20 @@ if inputs "$name" scripts/frame384.sh; then
 fi
 
 # TRACE COMPARE
-# The working tree's copy of the RTL gets out_tvalid one cycle late.
+# The patched copy's RTL gets out_tvalid one cycle late, and then CONFIG bit 16 set, outside the one
+# difference that the comparison allows.
 name="trace_compare.sh SELFTEST=delay"
-if inputs "$name" scripts/trace_compare.sh scripts/trace_compare.py; then
+if inputs "$name" scripts/trace_compare.sh scripts/trace_compare.py build/motion_src/design.json; then
   TRACE_COMPARE_WORK=$work/trace_compare SELFTEST=delay expect "$name" 1200 "$work/trace_compare.log" \
     'FAIL out_tvalid differs at
+^TRACE COMPARE FAIL' \
+    scripts/trace_compare.sh
+fi
+
+name="trace_compare.sh SELFTEST=config"
+if inputs "$name" scripts/trace_compare.sh scripts/trace_compare.py build/motion_src/design.json; then
+  TRACE_COMPARE_WORK=$work/trace_compare SELFTEST=config expect "$name" 1200 "$work/trace_compare_config.log" \
+    'csr_rdata differs at .* 0000000d against 0001010d
 ^TRACE COMPARE FAIL' \
     scripts/trace_compare.sh
 fi

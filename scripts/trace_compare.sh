@@ -3,7 +3,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${TRACE_COMPARE_WORK:-$root/build/trace_compare}")
-reference=${REF:-f08b968}
+reference=${REF:-d9a4520}
+new_source=${NEW_SRC:-build/motion_src}
 jobs=${JOBS:-4}
 build_seconds=${BUILD_SECONDS:-900}
 run_seconds=${RUN_SECONDS:-300}
@@ -24,8 +25,8 @@ done
 [ "$jobs" -le 4 ] || jobs=4
 case "$selftest" in
   "" | 0) selftest="" ;;
-  delay) ;;
-  *) fail "unknown SELFTEST=$selftest, the only self test is delay" ;;
+  delay | config) ;;
+  *) fail "unknown SELFTEST=$selftest, the self tests are delay and config" ;;
 esac
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -47,28 +48,53 @@ for file in "${models[@]}" "${bench_files[@]}" "$compare"; do
   [ -f "$file" ] || fail "missing $file"
 done
 git rev-parse -q --verify "$reference^{commit}" > /dev/null || fail "no commit $reference"
+[ -f "$new_source/design.json" ] || fail "no patched copy in $new_source (make motion-src)"
 
 rm -rf "$work"
 mkdir -p "$work/ref" "$work/new" || fail "cannot create $work"
 start_all=$(date +%s)
 
 # SOURCES
-# The reference RTL comes out of git whole, with its own file list. The working tree's RTL is copied,
-# so the self-test patch never reaches the real files.
+# The reference RTL comes out of git whole, with its own file list. The patched copy's RTL is copied
+# again, so a self-test patch never reaches it. Both sides run the working tree's bench and cases.
 git archive "$reference" rtl design.json | tar -x -C "$work/ref" || fail "cannot extract $reference"
-mkdir -p "$work/new/rtl"
-cp design.json "$work/new/" || fail "cannot copy design.json"
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
-  cp "$file" "$work/new/$file" || fail "cannot copy $file"
-done
+python3 - "$new_source" "$work/new" << 'PYTHON' || fail "cannot copy the RTL of $new_source"
+import json
+import os
+import shutil
+import sys
 
-if [ -n "$selftest" ]; then
-  echo "trace_compare: self test, out_tvalid of the working tree's copy delayed by one clk cycle"
-  python3 "$compare" delay "$work/new/rtl/spf.sv" --port out_tvalid --clock "$clock" \
-    || fail "cannot apply the self-test patch"
-fi
+source = os.path.normpath(sys.argv[1])
+destination = sys.argv[2]
+design = json.load(open(os.path.join(source, "design.json")))
+files = []
+for name in design["files"]:
+    relative = os.path.relpath(os.path.normpath(name), source)
+    if relative.startswith(".."):
+        sys.exit(f"trace_compare: {name} lies outside {source}")
+    os.makedirs(os.path.join(destination, os.path.dirname(relative)), exist_ok=True)
+    shutil.copyfile(name, os.path.join(destination, relative))
+    files.append(relative)
+if not files:
+    sys.exit(f"trace_compare: {source}/design.json lists no RTL")
+with open(os.path.join(destination, "design.json"), "w") as handle:
+    json.dump({"top": design["top"], "files": files}, handle, indent=2)
+PYTHON
 
-# Tracing is on for the bound probe alone, whose inputs are the dut's output ports.
+case "$selftest" in
+  delay)
+    echo "trace_compare: self test, out_tvalid of the patched copy delayed by one clk cycle"
+    python3 "$compare" delay "$work/new/rtl/spf.sv" --port out_tvalid --clock "$clock" \
+      || fail "cannot apply the self-test patch"
+    ;;
+  config)
+    echo "trace_compare: self test, bit 16 of CONFIG set in the patched copy"
+    python3 "$compare" config "$work/new/rtl/spf.sv" --bit 16 || fail "cannot apply the self-test patch"
+    ;;
+esac
+
+# Tracing is on for the bound probe alone, whose inputs are the dut's output ports and its read
+# address, read valid and axil_clk.
 cat > "$work/trace.vlt" << 'EOF'
 `verilator_config
 tracing_off -scope "*"
@@ -107,8 +133,8 @@ for side in ref new; do
   fi
 done
 cmp -s "$work/ref/ports.txt" "$work/new/ports.txt" \
-  || fail "output ports differ: $(cat "$work/ref/ports.txt") against $(cat "$work/new/ports.txt")"
-echo "trace_compare: built $reference and the working tree in $(( $(date +%s) - start )) s"
+  || fail "probed ports differ: $(cat "$work/ref/ports.txt") against $(cat "$work/new/ports.txt")"
+echo "trace_compare: built $reference and $new_source in $(( $(date +%s) - start )) s"
 
 # RUNS
 run() {

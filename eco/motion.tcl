@@ -1,0 +1,810 @@
+# Run through ORFS's run target with FLOW_VARIANT=motion. Adds the MOTION logic of eco/motion_delta.sv,
+# synthesized into MOTION_DELTA (yosys JSON), to release 1.2's final database MOTION_START, and writes
+# the motion variant's 6_1_fill.odb and .sdc, which its final report and GDS stages take up.
+package require json
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(MOTION_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set start_dir [file dirname $::env(MOTION_START)]
+
+# CONSTRAINTS AND PARASITICS
+# Sign-off's extraction of the start database, read from the files that its own flow wrote. Nothing
+# is extracted in this session, since extraction here rewrote routed wires in the base ECO.
+set ::clock_tree_built 1
+read_sdc $::env(SPF_ROOT)/constraints/func.sdc
+source $::env(SPF_ROOT)/flow/rc.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_dir/extracted.$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# STATE BEFORE THE EDITS
+proc net_signature {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins([$net getName]) [net_signature $net]
+}
+
+# OPEN THE ROUTED DATABASE
+# The incremental global router follows every edit from here on. Fill cells are placed again at the end,
+# where the new cells leave room.
+source $::env(SPF_ROOT)/flow/pre_grt.tcl
+remove_fillers
+global_route -start_incremental
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 701 "Release 1.2 has no instance $name."
+  }
+  return $inst
+}
+
+proc pin_net {name pin} {
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 702 "$name/$pin is not connected."
+  }
+  return $net
+}
+
+proc location {object} {
+  lassign [$object getLocation] x y
+  return [list $x $y]
+}
+
+# SOURCES OF THE DELTA'S INPUTS
+# Each input of eco/motion_delta.sv is a register output or a net of release 1.2, as the module's
+# comments give them. The rdata inputs are the nets that feed the read data registers now; those
+# registers take the delta's outputs in their place.
+proc rdata_register {bit} {
+  if {$bit < 16} {
+    return "u_csr.rdata_q\[$bit\]_reg"
+  }
+  return "u_csr.rdata\[$bit\]\$_SDFF_PP0_"
+}
+
+set sources [dict create]
+dict set sources reset [pin_net {u_rst_sync.g_copy[3].reset_q_reg} Q]
+dict set sources write_valid [pin_net u_outp.u_vectors.u_gate_write.u_cell GATE]
+for {set bit 0} {$bit < 5} {incr bit} {
+  dict set sources "write_dx $bit" [pin_net "u_corr.u_norm.wr_dx_q\[$bit\]_reg" Q]
+  dict set sources "write_dy $bit" [pin_net "u_corr.u_norm.wr_dy_q\[$bit\]_reg" Q]
+  dict set sources "block_row $bit" [pin_net "u_corr.block_row_q\[$bit\]_reg" Q]
+  dict set sources "frame_bands $bit" [pin_net "u_frames.frame_q\[0\]\[[expr {$bit + 4}]\]_reg" Q]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set sources "phase $bit" [pin_net "u_corr.phase_q\[$bit\]_reg" Q]
+  dict set sources "job_column $bit" [pin_net "u_corr.job_bx_q\[$bit\]_reg" Q]
+}
+dict set sources skip [pin_net u_corr.skip_q_reg Q]
+dict set sources job_bottom [pin_net u_corr.job_bottom_q_reg Q]
+dict set sources frame_done [pin_net u_outp.u_out.frame_done_reg Q]
+for {set bit 2} {$bit < 8} {incr bit} {
+  dict set sources "araddr $bit" [[$block findBTerm "csr_araddr\[$bit\]"] getNet]
+}
+set rewired {}
+foreach {port first last} {read_low 0 11 read_high 16 27} {
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    dict set sources "$port $bit" [pin_net [rdata_register $bit] D]
+  }
+}
+
+# DELTA NETLIST
+set file [open $::env(MOTION_DELTA)]
+set delta [dict get [json::json2dict [read $file]] modules spf_motion_delta]
+close $file
+
+# Each bit of an input port, as "name index" with the port's own numbering; output bits are new nets
+set bit_name [dict create]
+dict for {port attributes} [dict get $delta ports] {
+  if {[dict get $attributes direction] ne "input"} continue
+  set bits [dict get $attributes bits]
+  set offset 0
+  if {[dict exists $delta netnames $port attributes]} {
+    set attributes_of_name [dict get $delta netnames $port]
+    if {[dict exists $attributes_of_name offset]} {
+      set offset [dict get $attributes_of_name offset]
+    }
+  }
+  set width [llength $bits]
+  for {set index 0} {$index < $width} {incr index} {
+    set label [expr {$width == 1 ? $port : "$port [expr {$index + $offset}]"}]
+    dict set bit_name [lindex $bits $index] $label
+  }
+}
+
+# Buffers that ABC left are joined out, as the flow removes them after synthesis, and the tie cell
+# becomes a constant that groups of tie cells below drive.
+set alias [dict create]
+set constant_high {}
+dict for {name cell} [dict get $delta cells] {
+  set type [dict get $cell type]
+  set connections [dict get $cell connections]
+  if {[string match sg13g2_buf_* $type]} {
+    dict set alias [lindex [dict get $connections X] 0] [lindex [dict get $connections A] 0]
+  } elseif {$type eq "sg13g2_tiehi"} {
+    dict set alias [lindex [dict get $connections L_HI] 0] 1
+  } elseif {$type eq "sg13g2_tielo"} {
+    dict set alias [lindex [dict get $connections L_LO] 0] 0
+  }
+}
+proc resolve {bit} {
+  while {[dict exists $::alias $bit]} {
+    set bit [dict get $::alias $bit]
+  }
+  return $bit
+}
+
+# NEW CELLS
+# Registers keep the names that synthesis gives them, which a synthesis of the whole patched RTL gives
+# too; gates are numbered. Each flop is placed as its scan twin.
+set new_insts {}
+set new_nets [dict create]
+set registers {}
+set ties {}
+set gate_count 0
+set delta_cells 0
+proc bit_net {bit} {
+  set bit [resolve $bit]
+  if {$bit in {0 1}} {
+    return $bit
+  }
+  if {[dict exists $::bit_name $bit]} {
+    set label [dict get $::bit_name $bit]
+    if {[dict exists $::sources $label]} {
+      return [dict get $::sources $label]
+    }
+    return "port $label"
+  }
+  if {![dict exists $::new_nets $bit]} {
+    set net [odb::dbNet_create $::block "motion_net_$bit"]
+    if {$net eq "NULL"} {
+      utl::error FLW 703 "Cannot create net motion_net_$bit."
+    }
+    dict set ::new_nets $bit $net
+  }
+  return [dict get $::new_nets $bit]
+}
+
+set clock_groups [dict create clk {} write_clk {} status_clk {}]
+set outputs [dict create]
+dict for {name cell} [dict get $delta cells] {
+  set type [dict get $cell type]
+  if {[string match sg13g2_buf_* $type] || [string match sg13g2_tie* $type]} continue
+  incr delta_cells
+  set flop [string match sg13g2_df* $type]
+  if {$flop} {
+    set master_name [string map {sg13g2_df sg13g2_sdf} $type]
+    set inst_name [escaped $name]
+  } else {
+    set master_name $type
+    set inst_name motion_gate_$gate_count
+    incr gate_count
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 704 "No master $master_name for $name."
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 705 "Cannot create $inst_name."
+  }
+  lappend new_insts $inst
+  if {$flop} {
+    lappend registers $inst
+  }
+  dict for {pin bits} [dict get $cell connections] {
+    set net [bit_net [lindex $bits 0]]
+    set iterm [$inst findITerm $pin]
+    if {$net eq "1" && $pin eq "RESET_B"} {
+      lappend ties $iterm
+    } elseif {$net in {0 1}} {
+      utl::error FLW 706 "$name/$pin is tied to $net, which the ECO does not expect."
+    } elseif {[string match "port *" $net]} {
+      set label [lrange $net 1 end]
+      if {$label in {clk write_clk status_clk} && $pin eq "CLK"} {
+        dict lappend clock_groups $label $inst
+      } else {
+        utl::error FLW 707 "$name/$pin reads [lrange $net 1 end], which has no source in release 1.2."
+      }
+    } else {
+      $iterm connect $net
+    }
+  }
+}
+
+# Outputs drive the read data registers in place of their old nets.
+dict for {port attributes} [dict get $delta ports] {
+  if {[dict get $attributes direction] ne "output"} continue
+  set bits [dict get $attributes bits]
+  set offset [expr {$port eq "motion_high" ? 16 : 0}]
+  for {set index 0} {$index < [llength $bits]} {incr index} {
+    set net [bit_net [lindex $bits $index]]
+    if {$net in {0 1} || [string match "port *" $net] || ![dict exists $new_nets [resolve [lindex $bits $index]]]} {
+      utl::error FLW 708 "$port bit $index is not driven by a gate of the delta."
+    }
+    set data [[find_inst [rdata_register [expr {$index + $offset}]]] findITerm D]
+    $data disconnect
+    $data connect $net
+    lappend rewired [rdata_register [expr {$index + $offset}]]
+  }
+}
+utl::report "Delta: $delta_cells cells from synthesis, [llength $registers] registers, $gate_count gates,\
+  [dict size $new_nets] nets, [llength $rewired] read data registers rewired."
+
+# PLACEMENT TARGETS
+# The accumulator and the queue go beside the normalizer's vector registers, MOTION and its read
+# pointer beside the status counter, whose gated branch clocks them. Gates settle at the mean of the
+# pins they connect to, over nets of up to 16 pins.
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc inst_points {pattern} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend points [location $inst]
+    }
+  }
+  if {![llength $points]} {
+    utl::error FLW 709 "No instance matches $pattern."
+  }
+  return $points
+}
+
+set vector_anchor [centroid [concat [inst_points {u_corr.u_norm.wr_d[xy]_q*}] [inst_points {u_corr.u_norm.wr_valid_q*}]]]
+set status_anchor [centroid [inst_points {u_status.count_q*}]]
+array set anchor {}
+foreach group {clk write_clk} {
+  foreach inst [dict get $clock_groups $group] {
+    set anchor($inst) $vector_anchor
+  }
+}
+foreach inst [dict get $clock_groups status_clk] {
+  set anchor($inst) $status_anchor
+}
+if {[array size anchor] != [llength $registers]} {
+  utl::error FLW 710 "[array size anchor] of [llength $registers] registers have a known clock."
+}
+
+array set position {}
+foreach inst $new_insts {
+  set position($inst) [expr {[info exists anchor($inst)] ? $anchor($inst) : [centroid [list $vector_anchor $status_anchor]]}]
+}
+
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[info exists ::position($inst)]} {
+    return $::position($inst)
+  }
+  return [location $inst]
+}
+
+for {set round 0} {$round < 60} {incr round} {
+  foreach inst $new_insts {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {![llength $others] || [llength $others] > 15} continue
+      lappend points [centroid [lmap other $others {pin_point $other}]]
+    }
+    if {[info exists anchor($inst)]} {
+      lappend points {*}[lrepeat [expr {max(1, [llength $points])}] $anchor($inst)]
+    }
+    if {[llength $points]} {
+      set position($inst) [centroid $points]
+    }
+  }
+}
+
+# Groups of at most eight, in order along the longer side of their spread
+proc clusters {insts size} {
+  set points [lmap inst $insts {list {*}$::position($inst) $inst}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set count [expr {([llength $sorted] + $size - 1) / $size}]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {($index * [llength $sorted]) / $count}]
+    set last [expr {(($index + 1) * [llength $sorted]) / $count - 1}]
+    lappend groups [lmap point [lrange $sorted $first $last] {lindex $point 2}]
+  }
+  return $groups
+}
+
+proc new_cell {master name point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 711 "Cannot create $name."
+  }
+  set ::position($inst) $point
+  lappend ::new_insts $inst
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 712 "Cannot create net $name."
+  }
+  return $net
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# CLOCK LEAVES
+# The tree below a root is walked through its buffers. A leaf net drives registers; the new registers
+# get leaves of the same buffer as the branch's own, in groups of eight (the kit's fanout limit), on
+# the nearest net that already drives leaves and has room, or else on a new buffer of that net's
+# driver's kind, hung from the nearest net one level up with room. So every new register sits as many
+# buffers below the root as its neighbours.
+proc tree {root} {
+  set nets [dict create]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set children {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend children [list $inst [$output getNet]]
+          lappend queue [$output getNet]
+        }
+      } elseif {[$inst findITerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    dict set nets $net [list $children $registers]
+  }
+  return $nets
+}
+
+proc leaf_parents {nets} {
+  set parents {}
+  set grandparents {}
+  dict for {net info} $nets {
+    foreach child [lindex $info 0] {
+      lassign $child inst output
+      if {[lindex [dict get $nets $output] 1] > 0} {
+        lappend parents $net
+        break
+      }
+    }
+  }
+  dict for {net info} $nets {
+    foreach child [lindex $info 0] {
+      lassign $child inst output
+      if {$output in $parents} {
+        lappend grandparents $net
+        break
+      }
+    }
+  }
+  return [list [lsort -unique $parents] [lsort -unique $grandparents]]
+}
+
+proc driver_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {0 0}
+  }
+  return [location [$driver getInst]]
+}
+
+# Returns the buffer kind of the children of a net that drive leaves.
+proc child_master {nets net} {
+  foreach child [lindex [dict get $nets $net] 0] {
+    lassign $child inst output
+    return [[$inst getMaster] getName]
+  }
+  utl::error FLW 713 "[$net getName] drives no buffer."
+}
+
+proc nearest_with_room {candidates point need} {
+  set best ""
+  foreach net $candidates {
+    if {8 - [fanout $net] < $need} continue
+    set cost [distance [driver_point $net] $point]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set clock_cells 0
+proc hang_registers {label root registers} {
+  set nets [tree $root]
+  lassign [leaf_parents $nets] parents grandparents
+  if {![llength $parents]} {
+    utl::error FLW 714 "The tree below [$root getName] has no leaves."
+  }
+  set leaf_master [child_master $nets [lindex $parents 0]]
+  set groups [clusters $registers 8]
+  set pending {}
+  foreach group $groups {
+    set point [centroid [lmap inst $group {set ::position($inst)}]]
+    set leaf [new_cell $leaf_master "motion_${label}_leaf_$::clock_cells" $point]
+    set net [new_net "motion_${label}_leaf_$::clock_cells"]
+    incr ::clock_cells
+    [$leaf findITerm X] connect $net
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+    }
+    set parent [nearest_with_room $parents $point 1]
+    if {$parent ne "" && [distance [driver_point $parent] $point] < 150 * $::dbu} {
+      [$leaf findITerm A] connect $parent
+    } else {
+      lappend pending $leaf
+    }
+  }
+  # Leaves without a near parent get new parents of eight.
+  if {[llength $pending]} {
+    if {![llength $grandparents]} {
+      utl::error FLW 715 "The tree below [$root getName] has no level above its leaf parents."
+    }
+    set parent_master [[[[lindex $parents 0] getFirstOutput] getInst] getMaster]
+    foreach group [clusters $pending 8] {
+      set point [centroid [lmap inst $group {set ::position($inst)}]]
+      set buffer [new_cell [$parent_master getName] "motion_${label}_branch_$::clock_cells" $point]
+      set net [new_net "motion_${label}_branch_$::clock_cells"]
+      incr ::clock_cells
+      [$buffer findITerm X] connect $net
+      foreach leaf $group {
+        [$leaf findITerm A] connect $net
+      }
+      set grandparent [nearest_with_room $grandparents $point 1]
+      if {$grandparent eq ""} {
+        utl::error FLW 716 "No net above the leaf parents of [$root getName] has room for another branch."
+      }
+      [$buffer findITerm A] connect $grandparent
+      utl::report "Clock $label: new branch [$buffer getName] on [$grandparent getName] for [llength $group] leaves."
+    }
+  }
+  utl::report "Clock $label: [llength $registers] registers on [llength $groups] new leaves of $leaf_master."
+}
+
+# The accumulator and the write pointer load on vector writes and on the reset, which no gate's
+# enable holds together, so they take the free clk tree. The queue entries load only on vector writes,
+# so they take the vector store's gated branch, and MOTION and the read pointer, which load on the
+# output's frame end and on the reset, the status unit's.
+hang_registers free [[$block findBTerm clk] getNet] [dict get $clock_groups clk]
+hang_registers vectors [pin_net u_outp.u_vectors.u_gate_write.u_cell GCLK] [dict get $clock_groups write_clk]
+hang_registers status [pin_net u_status.u_gate_status.u_cell GCLK] [dict get $clock_groups status_clk]
+
+# TIE CELLS
+# Each new register's reset pin is held high, by a tie cell for each eight, as the flow ties its own.
+set tie_count 0
+foreach group [clusters [lmap iterm $ties {$iterm getInst}] 8] {
+  set tie [new_cell sg13g2_tiehi "motion_tie_high_$tie_count" [centroid [lmap inst $group {set ::position($inst)}]]]
+  set net [new_net "motion_tie_high_net_$tie_count"]
+  [$tie findITerm L_HI] connect $net
+  foreach inst $group {
+    [$inst findITerm RESET_B] connect $net
+  }
+  incr tie_count
+}
+utl::report "Tie cells: $tie_count for [llength $ties] reset pins."
+
+# SCAN ENABLE
+# The scan enable reaches the new registers through a buffer for each eight, each on the nearest net
+# of the scan enable's tree with room; repair below splits any net that this fills past its limit.
+set enable_nets [dict keys [tree [[$block findBTerm scan_en] getNet]]]
+set enable_count 0
+foreach group [clusters $registers 8] {
+  set point [centroid [lmap inst $group {set ::position($inst)}]]
+  set buffer [new_cell sg13g2_buf_2 "motion_scan_enable_$enable_count" $point]
+  set net [new_net "motion_scan_enable_net_$enable_count"]
+  [$buffer findITerm X] connect $net
+  foreach inst $group {
+    [$inst findITerm SCE] connect $net
+  }
+  set source [nearest_with_room $enable_nets $point 1]
+  if {$source eq ""} {
+    utl::error FLW 717 "No net of the scan enable's tree has room."
+  }
+  [$buffer findITerm A] connect $source
+  incr enable_count
+}
+utl::report "Scan enable: $enable_count buffers for [llength $registers] registers."
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the scan data pins, across any buffer. The new
+# registers, all on clk, are shared out over chains 0 to 6 so that their lengths stay within one
+# register, from south to north as the chains' bands run, and each share goes into its chain where
+# it lengthens the chain's wire least, never between the stages of a reset synchronizer.
+# Scan data pins and scan outputs that a net reaches through buffers, inverters and lockup latches,
+# each as {kind object latched}
+proc reach_scan {net latched depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] $latched]
+    }
+  }
+  if {$depth > 8} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst $latched]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[reach_scan $next $latched [expr {$depth + 1}]]
+      }
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[reach_scan $next $latched [expr {$depth + 1}]]
+      }
+    } elseif {[regexp {^sg13g2_dl} $master] && $pin eq "D"} {
+      set next [[$inst findITerm Q] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[reach_scan $next 1 [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# A chain as {register net_at_its_scan_input latched} from its scan input to its scan output
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set steps {}
+  while {1} {
+    set found [reach_scan $net 0 0]
+    if {[llength $found] != 1} {
+      utl::error FLW 718 "Chain $chain reaches [llength $found] scan inputs or outputs from [$net getName]."
+    }
+    lassign [lindex $found 0] kind object latched
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        utl::error FLW 720 "Chain $chain ends at $object."
+      }
+      return $steps
+    }
+    lappend steps [list $object [[$object findITerm SCD] getNet] $latched]
+    if {[llength $steps] > 5000} {
+      utl::error FLW 721 "Chain $chain does not end."
+    }
+    set net [[$object findITerm Q] getNet]
+  }
+}
+
+set lengths {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  set steps($chain) [trace_chain $chain]
+  lappend lengths [llength $steps($chain)]
+}
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $registers]}]
+set base [expr {$total / 7}]
+set extra [expr {$total % 7}]
+# The chains that are longest already take the extra register first.
+set order [lsort -integer -decreasing -index 1 [lmap chain {0 1 2 3 4 5 6} {list $chain [lindex $lengths $chain]}]]
+foreach entry $order {
+  lassign $entry chain length
+  set target [expr {$base + ($extra > 0 ? 1 : 0)}]
+  if {$extra > 0} {
+    incr extra -1
+  }
+  set share($chain) [expr {$target - $length}]
+  if {$share($chain) < 0} {
+    utl::error FLW 719 "Chain $chain is already longer than its share allows."
+  }
+}
+
+set by_height [lsort -real -index 1 [lmap inst $registers {list {*}$::position($inst) $inst}]]
+set first 0
+for {set chain 0} {$chain < 7} {incr chain} {
+  set part [lmap entry [lrange $by_height $first [expr {$first + $share($chain) - 1}]] {lindex $entry 2}]
+  incr first $share($chain)
+  if {![llength $part]} continue
+
+  # The share runs west to east, or east to west, whichever starts nearer the splice.
+  set west [lsort -real -index 0 [lmap inst $part {list {*}$::position($inst) $inst}]]
+  set best ""
+  set chain_steps $steps($chain)
+  for {set index 1} {$index < [llength $chain_steps]} {incr index} {
+    lassign [lindex $chain_steps $index] next net latched
+    set previous [lindex [lindex $chain_steps $index-1] 0]
+    if {$latched || [string match *sync* [$previous getName]] || [string match *sync* [$next getName]]} continue
+    set from [driver_point $net]
+    set to [location $next]
+    foreach direction {east west} {
+      set ordered [expr {$direction eq "east" ? $west : [lreverse $west]}]
+      set head [lrange [lindex $ordered 0] 0 1]
+      set tail [lrange [lindex $ordered end] 0 1]
+      set cost [expr {[distance $from $head] + [distance $tail $to] - [distance $from $to]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $index $ordered]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best index ordered
+  lassign [lindex $chain_steps $index] next net latched
+  set scan_data [$next findITerm SCD]
+  $scan_data disconnect
+  set previous_net $net
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [[$inst findITerm Q] getNet]
+  }
+  $scan_data connect $previous_net
+  utl::report [format "Scan chain %d: %d registers before %s, %.0f um more wire" $chain [llength $part] \
+    [$next getName] [expr {double($best_cost) / $dbu}]]
+}
+
+# The chains as they now run, for the scan check and the records
+set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $listing "chain\tposition\tinstance\tclock"
+for {set chain 0} {$chain < 8} {incr chain} {
+  set rank 0
+  foreach step [trace_chain $chain] {
+    puts $listing "$chain\t$rank\t[[lindex $step 0] getName]\t[expr {$chain == 7 ? "axil_clk" : "clk"}]"
+    incr rank
+  }
+  utl::report "Scan chain $chain: $rank registers."
+}
+close $listing
+
+# LEGAL PLACEMENT
+# Every cell of release 1.2 is locked while the new ones are legalised, so that none of them moves.
+foreach inst $new_insts {
+  lassign $position($inst) x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+proc legalise {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_set $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {400 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+set new_set [dict create]
+foreach inst $new_insts {
+  dict set new_set $inst 1
+}
+legalise
+global_connect
+
+# REPAIR
+# Electrical limits and then hold, at both corners. Only the new logic and the nets it joins break a
+# limit or miss hold: release 1.2 met all of them. Repair's own cells count as new cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -cap_margin 0 -slew_margin 0
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+report_worst_slack -max
+report_worst_slack -min
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_set $inst 1
+    lappend new_insts $inst
+    incr repaired
+  }
+}
+utl::report "Repair added $repaired cells."
+legalise
+global_connect
+
+# ROUTE THE CHANGES
+# The nets whose pins changed or moved lose their wires and are routed again; every other net keeps
+# its wires.
+set rerouted {}
+set added_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![info exists pins($name)]} {
+    incr added_nets
+    continue
+  }
+  set changed [expr {$pins($name) ne [net_signature $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {[info exists placed($key)] && $placed($key) ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "Routing $added_nets new nets and [llength $rerouted] changed nets of release 1.2."
+set listing [open $::env(RESULTS_DIR)/motion_rerouted.txt w]
+foreach net $rerouted {
+  puts $listing [$net getName]
+}
+close $listing
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/motion_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::report "MOTION ECO DONE"
