@@ -327,15 +327,15 @@ signoff: $(STAMPS)/eco.done
 # HAND-OFF VIEWS
 # GDS, LEF with antenna data, Liberty of both modes at both corners, netlists, SPEF, SDC of both modes
 # and the slice script, from the final database into the build folder. The hand-off is done once every
-# view reads back.
-HANDOFF = $(WORK)/handoff
+# view reads back. VARIANT=motion hands off the motion ECO's database into handoff_motion.
+HANDOFF = $(WORK)/handoff$(if $(filter motion,$(VARIANT)),_motion)
 HANDOFF_RUN = ODB=$(FINAL_ODB) OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 	openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 
 .PHONY: handoff handoff-views read-views
 
-handoff: $(STAMPS)/eco.done
-	$(MAKE) --no-print-directory handoff-views
+handoff: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT)
 	scripts/read_views.sh $(HANDOFF)
 
 handoff-views:
@@ -352,3 +352,16 @@ handoff-views:
 
 read-views:
 	scripts/read_views.sh $(HANDOFF)
+
+# The motion ECO's LEF must equal release 1.2's, so that the chip team keeps its abstract.
+.PHONY: lef-compare
+lef-compare:
+	@for lef in $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef; do \
+	  [ -s $$lef ] || { echo "LEF COMPARE FAIL: no $$lef (make handoff, make handoff VARIANT=motion)"; exit 1; }; \
+	done; \
+	if cmp -s $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef; then \
+	  echo "LEF COMPARE PASS: the motion ECO's LEF equals release 1.2's"; \
+	else \
+	  diff $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef | head -20; \
+	  echo "LEF COMPARE FAIL: the LEFs differ"; exit 1; \
+	fi

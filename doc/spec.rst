@@ -277,6 +277,12 @@ gate of the design covers together, so they are clocked from the free ``clk`` tr
 load only on vector writes, under the vector store's write gate. ``MOTION`` and the read pointer load on
 the output's frame end and on the reset, under the status gate, whose enable holds both.
 
+The ECO of release 1.3 adds these 148 registers to release 1.2's layout. Each group of at most eight
+gets a new leaf buffer of its branch's own kind, on the branch's existing leaf level, so that it sits as
+many buffers below the root as its neighbours. All are scan flops on ``clk``, shared out over chains 0
+to 6, 21 or 22 to a chain, so that those chains stay within one flop of each other (1,141 or 1,142
+flops), and chain 7 is unchanged.
+
 Tracking
 --------
 
@@ -1090,7 +1096,7 @@ Gates
      - 116
      - reset, the cycle after a reset, a push or a reader's step
    * - ``u_status.u_gate_status``
-     - 22
+     - 22, 48 in revision 1
      - reset, a frame done, an error or a clear
    * - ``u_csr.u_gate_table`` (``axil_clk``)
      - 512
@@ -1108,7 +1114,7 @@ Gates
      - 342
      - reset, a start, busy, or the 8 cycles after busy until the vector write has left
    * - ``u_outp.u_vectors.u_gate_write``
-     - 624
+     - 624, 720 in revision 1
      - a vector write
    * - ``u_outp.u_warp.u_field.u_gate_pipeline``
      - 180

@@ -333,3 +333,60 @@ Known weaknesses
   after a one-cycle reset, which the bench never applies: the warp field's column-load mark, the warp
   queue's beat-in-progress term, and the frame queue's cycle after reset. Mutants there would survive;
   the unit compares run while the gates were written covered them on scratch copies only.
+
+Revision 1 bench
+----------------
+
+Revision 1 adds ``MOTION`` and ``REVISION`` (*Interface*, Frame motion). Its bench is the same bench
+with the changes of ``eco/motion.patch``, which ``make motion-src`` applies to a copy in
+``build/motion_src``; ``make motion-bench`` runs it, and CI runs it after the base bench. The model
+writes ``motion.hex`` into every case, one word for each frame that completes, and the bench first
+checks each word against the sums of the case's ``field.hex`` (0 for start frames and frames with
+``TRACK_EN`` = 0).
+
+In every run the bench records each frame end (the clk edge B at which the last ``out_`` beat is taken)
+and each ``rst_n``, and judges every ``MOTION`` and ``FRAME_COUNT`` read at the edge of its address
+handshake: at or before B + 1 it must return the old value, after it the new one. After every frame
+end it reads ``FRAME_COUNT``, ``MOTION`` and ``FRAME_COUNT`` again, and a session fails when a frame's
+value was never read before the next frame ended. In the runs other than the workload, worstfield and
+the table writes, the bench holds a frame's last beat and releases it so that a read lands at B, B + 1,
+B + 2 or B + 3, which covers B + 1 both on and between ``axil_clk`` edges.
+
+=====================  ======================================================================
+run                    what it adds for ``MOTION``
+=====================  ======================================================================
+``test=heights``       frame 1's last beat held for 72,000 cycles while the tracker finishes
+                       frame 2, reads every 8,192 cycles, then frame 1's value
+``test=reset_clk``     ``rst_n`` while a frame's last beat is held with frame sums queued; the
+                       next session reads 0 and then its own values
+``test=reset_axil``    ``axil_rst_n`` alone while ``MOTION`` holds a nonzero value; a read
+                       presented during the reset is taken at the first edge after it
+``test=csr``           writes to ``MOTION`` ignored, a write and a read of it in one cycle,
+                       ``CONFIG`` = 0x10D, 0x1C in place of 0x14 among the unmapped addresses
+``test=enables``       ``TRACK_EN`` toggled between frames, a change from a value to 0 probed
+=====================  ======================================================================
+
+The check was seen to fail on bad input: a ``motion.hex`` word one too high fails when the case loads
+(``ERROR cycle 0: motion.hex of heights frame 2: 00000016, field.hex gives 00000015``), the same word
+with a matching ``field.hex`` fails at the register read, and copies of the bench that expect the
+change one edge early or late fail against the RTL.
+
+``make trace-compare`` runs the base bench on release 1.2's RTL (d9a4520) and on the patched RTL and
+compares every output port in every cycle. The one difference that it allows, and names in its
+output, is ``csr_rdata`` bits 15:8 from the edge that takes a read of ``CONFIG`` until the edge that
+takes the next read address. The base bench's own ``CONFIG`` expectation (revision 0) fails there in
+``test=csr`` and ``test=reset_axil``, and the comparison accepts those bench errors only when each is a
+``CONFIG`` read that differs in bits 15:8 alone. Its self-tests (``out_tvalid`` a cycle late, and
+``CONFIG`` bit 16 set) fail. The base bench reads 0x14 once, during the second frame of ``test=csr``,
+while ``MOTION`` is still 0, so the comparison says nothing about ``MOTION`` itself.
+
+Weaknesses of the revision 1 bench:
+
+- Both ``rst_n`` cuts in mid-frame come while ``MOTION`` is 0; a reset that clears a nonzero value is
+  seen only between sessions (stall, CSR, enables, flat and malformed runs).
+- A frame's partial sum at a mid-frame ``rst_n`` is inferred from the specification, not seen at the
+  pins, and the every-frame read rule is not applied to sessions that a reset cuts.
+- Runs with two probes read at B and B + 3 only.
+- The mutant draw of the patched RTL leaves ``u_motion.dx_magnitude[4]`` stuck at 0 in the sum. A
+  vector's \|dx\| is at most L = 10 at 21 lanes, so bit 4 of the magnitude is never set by an allowed
+  input, and the mutant is equivalent there (``signoff/pending``).

@@ -70,6 +70,16 @@ proc location {object} {
   return [list $x $y]
 }
 
+proc fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # SOURCES OF THE DELTA'S INPUTS
 # Each input of eco/motion_delta.sv is a register output or a net of release 1.2, as the module's
 # comments give them. The rdata inputs are the nets that feed the read data registers now; those
@@ -83,7 +93,7 @@ proc rdata_register {bit} {
 
 set sources [dict create]
 dict set sources reset [pin_net {u_rst_sync.g_copy[3].reset_q_reg} Q]
-dict set sources write_valid [pin_net u_outp.u_vectors.u_gate_write.u_cell GATE]
+dict set sources norm_valid [pin_net u_corr.u_norm.wr_valid_q_reg Q]
 for {set bit 0} {$bit < 5} {incr bit} {
   dict set sources "write_dx $bit" [pin_net "u_corr.u_norm.wr_dx_q\[$bit\]_reg" Q]
   dict set sources "write_dy $bit" [pin_net "u_corr.u_norm.wr_dy_q\[$bit\]_reg" Q]
@@ -97,8 +107,15 @@ for {set bit 0} {$bit < 4} {incr bit} {
 dict set sources skip [pin_net u_corr.skip_q_reg Q]
 dict set sources job_bottom [pin_net u_corr.job_bottom_q_reg Q]
 dict set sources frame_done [pin_net u_outp.u_out.frame_done_reg Q]
+# The read address comes from the buffer behind each port, so that the port keeps its one load.
 for {set bit 2} {$bit < 8} {incr bit} {
-  dict set sources "araddr $bit" [[$block findBTerm "csr_araddr\[$bit\]"] getNet]
+  set port_net [[$block findBTerm "csr_araddr\[$bit\]"] getNet]
+  set port_loads [lsearch -all -inline -exact [lmap iterm [$port_net getITerms] {$iterm getIoType}] INPUT]
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  if {[llength [$port_net getITerms]] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    utl::error FLW 722 "csr_araddr\[$bit\] does not drive one input buffer."
+  }
+  dict set sources "araddr $bit" [[$buffer findITerm X] getNet]
 }
 set rewired {}
 foreach {port first last} {read_low 0 11 read_high 16 27} {
@@ -250,6 +267,54 @@ dict for {port attributes} [dict get $delta ports] {
 utl::report "Delta: $delta_cells cells from synthesis, [llength $registers] registers, $gate_count gates,\
   [dict size $new_nets] nets, [llength $rewired] read data registers rewired."
 
+# INPUT BUFFERS
+# Each net of release 1.2 that feeds the delta takes one new buffer beside its driver, which drives the
+# delta's loads. Repair below may then rebuild every long net of the change without touching a net of
+# release 1.2. A net that already drives the kit's limit of eight hands the load with the most setup
+# slack over to the buffer as well. The read data nets are left: their one load is the new gate beside
+# the register.
+array set fixed {}
+set input_buffers 0
+set handed {}
+dict for {label source} $sources {
+  if {[string match read_* $label]} continue
+  set loads {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set driver_inst [[$source getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "motion_input_$input_buffers"]
+  set net [odb::dbNet_create $block "motion_input_${input_buffers}_net"]
+  incr input_buffers
+  lappend new_insts $buffer
+  set fixed($buffer) [location $driver_inst]
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  if {[fanout $source] > 8} {
+    set best ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] eq $buffer} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      if {$best eq "" || $slack > $best_slack} {
+        set best $iterm
+        set best_slack $slack
+      }
+    }
+    $best disconnect
+    $best connect $net
+    lappend handed "[[$best getInst] getName]/[[$best getMTerm] getName] ($best_slack ns)"
+  }
+}
+utl::report "Input buffers: $input_buffers, loads handed over from full nets: [join $handed {, }]"
+
 # PLACEMENT TARGETS
 # The accumulator and the queue go beside the normalizer's vector registers, MOTION and its read
 # pointer beside the status counter, whose gated branch clocks them. Gates settle at the mean of the
@@ -295,7 +360,13 @@ if {[array size anchor] != [llength $registers]} {
 
 array set position {}
 foreach inst $new_insts {
-  set position($inst) [expr {[info exists anchor($inst)] ? $anchor($inst) : [centroid [list $vector_anchor $status_anchor]]}]
+  if {[info exists fixed($inst)]} {
+    set position($inst) $fixed($inst)
+  } elseif {[info exists anchor($inst)]} {
+    set position($inst) $anchor($inst)
+  } else {
+    set position($inst) [centroid [list $vector_anchor $status_anchor]]
+  }
 }
 
 proc pin_point {iterm} {
@@ -308,6 +379,7 @@ proc pin_point {iterm} {
 
 for {set round 0} {$round < 60} {incr round} {
   foreach inst $new_insts {
+    if {[info exists fixed($inst)]} continue
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -325,21 +397,21 @@ for {set round 0} {$round < 60} {incr round} {
   }
 }
 
-# Groups of at most eight, in order along the longer side of their spread
+# Groups of at most eight, by halving the set across the longer side of its spread until each part
+# is small enough
 proc clusters {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
   set points [lmap inst $insts {list {*}$::position($inst) $inst}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $points]
-  set count [expr {([llength $sorted] + $size - 1) / $size}]
-  set groups {}
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {($index * [llength $sorted]) / $count}]
-    set last [expr {(($index + 1) * [llength $sorted]) / $count - 1}]
-    lappend groups [lmap point [lrange $sorted $first $last] {lindex $point 2}]
-  }
-  return $groups
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  # The first half is a whole number of groups, so that no group is left small.
+  set groups [expr {([llength $sorted] + $size - 1) / $size}]
+  set half [expr {min([llength $sorted] - 1, (($groups + 1) / 2) * $size)}]
+  return [concat [clusters [lrange $sorted 0 $half-1] $size] [clusters [lrange $sorted $half end] $size]]
 }
 
 proc new_cell {master name point} {
@@ -364,15 +436,41 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc fanout {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr count
+# LEGAL PLACEMENT
+# Every cell of release 1.2 is locked while the new ones are legalised, so that none of them moves.
+# The delta's cells are placed first; the clock leaves, ties and scan enable buffers then go to the
+# registers' legal places, and are legalised in turn with the delta's cells locked as well.
+proc legalise {movable} {
+  foreach inst $movable {
+    if {[info exists ::position($inst)]} {
+      lassign $::position($inst) x y
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+    $inst setPlacementStatus PLACED
+  }
+  set moving [dict create]
+  foreach inst $movable {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  return $count
+  detailed_placement -max_displacement {400 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $movable {
+    set ::position($inst) [location $inst]
+  }
 }
+
+legalise $new_insts
+set placed_count [llength $new_insts]
 
 # CLOCK LEAVES
 # The tree below a root is walked through its buffers. A leaf net drives registers; the new registers
@@ -473,7 +571,7 @@ proc hang_registers {label root registers} {
   foreach group $groups {
     set point [centroid [lmap inst $group {set ::position($inst)}]]
     set leaf [new_cell $leaf_master "motion_${label}_leaf_$::clock_cells" $point]
-    set net [new_net "motion_${label}_leaf_$::clock_cells"]
+    set net [new_net "motion_${label}_leaf_${::clock_cells}_net"]
     incr ::clock_cells
     [$leaf findITerm X] connect $net
     foreach inst $group {
@@ -495,7 +593,7 @@ proc hang_registers {label root registers} {
     foreach group [clusters $pending 8] {
       set point [centroid [lmap inst $group {set ::position($inst)}]]
       set buffer [new_cell [$parent_master getName] "motion_${label}_branch_$::clock_cells" $point]
-      set net [new_net "motion_${label}_branch_$::clock_cells"]
+      set net [new_net "motion_${label}_branch_${::clock_cells}_net"]
       incr ::clock_cells
       [$buffer findITerm X] connect $net
       foreach leaf $group {
@@ -703,58 +801,55 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $listing
 
-# LEGAL PLACEMENT
-# Every cell of release 1.2 is locked while the new ones are legalised, so that none of them moves.
-foreach inst $new_insts {
-  lassign $position($inst) x y
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-}
-proc legalise {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_set $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {400 200}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-set new_set [dict create]
-foreach inst $new_insts {
-  dict set new_set $inst 1
-}
-legalise
+legalise [lrange $new_insts $placed_count end]
 global_connect
 
 # REPAIR
-# Electrical limits and then hold, at both corners. Only the new logic and the nets it joins break a
-# limit or miss hold: release 1.2 met all of them. Repair's own cells count as new cells.
+# Release 1.2's cells and nets are held, so that repair changes only the new logic, and every net gets
+# the placement's wire estimate. Read with the start's parasitics alone, the new nets had no wires, and
+# the first ECO database missed setup by 3.5 ns at sign-off's extraction, with an sg13g2_buf_1 driving
+# 270 fF. Setup repair aims 0.3 ns above the estimate, which routing and extraction can cost.
+set held {}
+foreach inst [$block getInsts] {
+  if {[info exists placed([$inst getName])]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[info exists pins([$net getName])] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_design -cap_margin 0 -slew_margin 0
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.3
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
-report_worst_slack -max
-report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+foreach object $held {
+  $object setDoNotTouch 0
+}
 set repaired 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
-    dict set new_set $inst 1
     lappend new_insts $inst
     incr repaired
   }
 }
 utl::report "Repair added $repaired cells."
-legalise
+
+# Repair also sized up some of the new cells, so every new cell is legalised once more.
+legalise $new_insts
 global_connect
 
 # ROUTE THE CHANGES

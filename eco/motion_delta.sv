@@ -7,7 +7,7 @@ module spf_motion_delta (
 
   // RELEASE 1.2 REGISTERS AND NETS
   input  logic        reset,              // u_rst_sync.g_copy[3].reset_q
-  input  logic        write_valid,        // enable of u_outp.u_vectors.u_gate_write
+  input  logic        norm_valid,         // u_corr.u_norm.wr_valid_q
   input  logic [4:0]  write_dx,           // u_corr.u_norm.wr_dx_q
   input  logic [4:0]  write_dy,           // u_corr.u_norm.wr_dy_q
   input  logic        skip,               // u_corr.skip_q
@@ -26,12 +26,18 @@ module spf_motion_delta (
   output logic [27:16] motion_high
 );
 
+  logic        write_valid;
   logic        last_block_row;
   logic [3:0]  write_column;
   logic        write_last;
   logic [23:0] motion;
   logic        read_motion;
   logic        read_config;
+
+  // VECTOR WRITE
+  // As the correlator gives it, from the registers themselves: the net at the vector store's gate
+  // comes through release 1.2's slow fanout tree of skip_q, 6.5 ns into the cycle at the slow corner.
+  assign write_valid = norm_valid || skip;
 
   // LAST VECTOR OF A FRAME
   // As the correlator of revision 1 gives it: column 15 of the frame's last block row, from the

@@ -19,8 +19,8 @@ gds = "build/$flow/results/ihp-sg13g2/spf/motion/6_final.gds"
 [frozen]
 start = "build/$flow/results/ihp-sg13g2/spf/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first ECO run"
+except = ["motion_*", "u_motion.*"]
+reason = "the ECO's own cells: the MOTION registers of u_motion join the clock tree on new leaves (motion_*_leaf_*, motion_*_branch_*), which are the only clock tree changes it makes"
 
 # CHANGE TARGETS
 # Derived in the run record of the ECO: no existing cell moves, the ECO adds at most twice the cells
