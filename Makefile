@@ -197,7 +197,7 @@ MOTION_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(M
 
 .PHONY: motion-synth motion-delta motion-eco
 
-$(eval $(call content_stamp,motion_eco,eco/motion.tcl eco/motion_delta.sv flow/pre_grt.tcl flow/rc.tcl \
+$(eval $(call content_stamp,motion_eco,eco/motion.tcl eco/motion_probe.tcl eco/motion_delta.sv flow/pre_grt.tcl flow/rc.tcl \
   scripts/timing_correlation.tcl,))
 
 # The patched RTL's own stamp, so that a change of the patch's bench alone leaves the layout be
@@ -295,6 +295,14 @@ selftest-checks: motion-src
 picture: $(FINAL_STAMP)
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/6_final.gds runs/routed.png \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# The motion ECO's database around its change, its own cells framed in red
+.PHONY: motion-picture
+motion-picture: $(STAMPS)/motion.done
+	ODB=$(MOTION_RESULTS)/6_final.odb OUT=$(MOTION_RESULTS)/motion_marks.txt openroad -exit -no_init -no_splash \
+	  scripts/motion_marks.tcl
+	MARKS=$(MOTION_RESULTS)/motion_marks.txt $(PYTHON_EXE) scripts/layout_picture.py $(MOTION_RESULTS)/6_final.gds \
+	  runs/motion_eco.png $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp 0 150 2700 800
 
 # SIGN-OFF
 # The full run rebuilds the layout to GDS, runs the sign-off command, then every own check, and fails

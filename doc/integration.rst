@@ -289,3 +289,18 @@ Read-back
 lines, and a fast shift model that carries the slow corner's delays, and each must fail. On the
 release database the views took 3.4 minutes with 4 threads and read back in 27 s with
 ``READ VIEWS PASSED``.
+
+Revision 1
+----------
+
+Revision 1 (the motion ECO, ``runs/motion_eco.rst``) adds the ``MOTION`` register and the ``CONFIG``
+revision field to release 1.2's layout. No pin, pin shape, strap or obstruction moves, so the chip
+keeps release 1.2's abstract: ``make lef-compare`` checks that the ``spf.lef`` written by ``make
+handoff VARIANT=motion`` equals release 1.2's byte for byte. The slice script and both SDC files are
+unchanged as well, since no sliced register, port or constraint changes.
+
+The chip team must take again the GDS, both netlists, both SPEF files and the four timing models. The
+new logic feeds the read data registers behind ``csr_araddr``, so the setup and hold arcs of
+``csr_araddr`` against ``axil_clk`` can move by a few picoseconds, and the new registers add to the
+block's clock and total power (``runs/motion_eco.rst``). Software tells the two designs apart by
+``CONFIG`` bits 15:8 (0 in release 1.2, 1 in revision 1).

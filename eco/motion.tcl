@@ -9,18 +9,17 @@ read_db $::env(MOTION_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set start_dir [file dirname $::env(MOTION_START)]
 
 # CONSTRAINTS AND PARASITICS
-# Sign-off's extraction of the start database, read from the files that its own flow wrote. Nothing
-# is extracted in this session, since extraction here rewrote routed wires in the base ECO.
+# Every net takes the placement's wire estimate, new nets included. Nothing is extracted in this
+# session, since extraction here rewrote routed wires in the base ECO. With the start's extracted
+# parasitics read as well, the timer gave the new nets no wires at all, and the third ECO database
+# missed setup by 0.82 ns at sign-off on gates that drive 400 um of wire.
 set ::clock_tree_built 1
 read_sdc $::env(SPF_ROOT)/constraints/func.sdc
 source $::env(SPF_ROOT)/flow/rc.tcl
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $start_dir/extracted.$corner.spef
-}
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
@@ -805,10 +804,11 @@ legalise [lrange $new_insts $placed_count end]
 global_connect
 
 # REPAIR
-# Release 1.2's cells and nets are held, so that repair changes only the new logic, and every net gets
-# the placement's wire estimate. Read with the start's parasitics alone, the new nets had no wires, and
-# the first ECO database missed setup by 3.5 ns at sign-off's extraction, with an sg13g2_buf_1 driving
-# 270 fF. Setup repair aims 0.3 ns above the estimate, which routing and extraction can cost.
+# Release 1.2's cells and nets are held, so that repair changes only the new logic, on the placement's
+# wire estimates of the legal places. On the third ECO database the estimate gave a queue entry +0.33
+# ns where sign-off's extraction gave -0.82 ns, since the router took the last wires around the crowded
+# vector store at up to three times their estimated length. Setup repair therefore aims 1.2 ns above
+# the estimate; release 1.2's held paths that it cannot change cost only repair's time.
 set held {}
 foreach inst [$block getInsts] {
   if {[info exists placed([$inst getName])]} {
@@ -830,8 +830,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.3
+repair_timing -setup -setup_margin 1.2
+repair_timing -hold -hold_margin 0.05 -setup_margin 1.2
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -format end
@@ -894,6 +894,174 @@ detailed_route {*}$route_args
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+
+# PROBE OF THE ROUTED DATABASE
+# The routed database is written and extracted in a session of its own (eco/motion_probe.tcl), which
+# also times the clocks at the typical corner. The router moves neighbouring wires too: in the third
+# ECO database it lengthened a leaf of the blend's branch, which release 1.2 had left at 149.7 ps of
+# the 150 ps clock slew, and four of its registers came out at up to 161.5 ps. Each clock driver within
+# 5 ps of the limit is therefore sized up in the round below.
+proc probe_clock_slew {round} {
+  set base $::env(RESULTS_DIR)/6_motion_probe$round
+  write_db $base.odb
+  set log $::env(LOG_DIR)/6_motion_probe$round.log
+  set status [catch {exec env ODB=$base.odb SPEF=$base.spef OUT=$base.drivers LIMIT=0.150 MARGIN=0.005 \
+    openroad -exit -no_init -no_splash $::env(SPF_ROOT)/eco/motion_probe.tcl > $log 2>@1} message]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$status || ![string match "*MOTION PROBE DONE*" $text]} {
+    utl::error FLW 723 "The clock slew probe $round stopped, see $log: $message"
+  }
+  foreach line [split $text \n] {
+    if {[string match "Clock slew*" $line]} {
+      utl::report $line
+    }
+  }
+  set file [open $base.drivers]
+  set drivers [split [string trim [read $file]] \n]
+  close $file
+  file delete $base.odb
+  return [lsearch -all -inline -not -exact $drivers ""]
+}
+
+# The extraction of the probe, scaled as sign-off scales it, is read for both corners.
+proc read_probe_parasitics {round} {
+  set spef $::env(RESULTS_DIR)/6_motion_probe$round.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/6_motion_probe$round.$corner.spef
+    exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
+    if {[exec grep -c "^\\*C_UNIT $scale PF" $scaled] != 1} {
+      utl::error FLW 726 "$scaled has no capacitance unit line to scale."
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+# ROUND ON THE EXTRACTED REROUTE
+# Routing the change also moved wires of release 1.2 around it: in the fifth ECO database a warp queue
+# register's output net came out at 223 fF against 120 fF in release 1.2, and its paths missed setup
+# by 0.27 ns. So the routed database is extracted once in the probe's session, and with those
+# parasitics setup and hold are repaired again, release 1.2's cells held in size and place (repair
+# may buffer their nets), and the clock drivers near the slew limit are sized up. Only the nets that
+# this changes are routed again, and a second probe logs the result.
+set drivers [probe_clock_slew 1]
+global_route -start_incremental
+read_probe_parasitics 1
+report_worst_slack -max
+report_worst_slack -min
+array unset round_pins
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set round_pins([$net getName]) [net_signature $net]
+}
+set round_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set round_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# A clock leaf near the slew limit keeps the half of its registers nearer to it, and the other half
+# moves to a new leaf of the same buffer, placed among them and hung from the leaf's own parent where
+# that has room, so that no cell of release 1.2 is resized or moved.
+set resized {}
+set split 0
+foreach name $drivers {
+  set driver [$block findInst $name]
+  set leaf_net [[$driver findITerm X] getNet]
+  set registers {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set inst [$iterm getInst]
+      set position($inst) [location $inst]
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] < 2} {
+    utl::error FLW 724 "The clock leaf $name drives [llength $registers] pins and cannot be split."
+  }
+  set halves [clusters $registers [expr {([llength $registers] + 1) / 2}]]
+  set driver_point [location $driver]
+  set far [lindex [lsort -real -index 0 [lmap half $halves {list [distance $driver_point [centroid [lmap inst $half {set position($inst)}]]] $half}]] end 1]
+  set parent [[$driver findITerm A] getNet]
+  if {[fanout $parent] >= 8} {
+    set parent $leaf_net
+  }
+  set leaf [new_cell [[$driver getMaster] getName] "motion_split_leaf_$split" [centroid [lmap inst $far {set position($inst)}]]]
+  set net [new_net "motion_split_leaf_${split}_net"]
+  incr split
+  [$leaf findITerm X] connect $net
+  [$leaf findITerm A] connect $parent
+  foreach inst $far {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+  }
+  utl::report "Clock leaf $name: [llength $far] of [llength $registers] registers moved to [$leaf getName] on [$parent getName]."
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[info exists placed([$inst getName])]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# The round's new and resized cells are legalised, and the nets whose pins changed are routed again.
+set moving $resized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $round_cells $name]} {
+    lappend new_insts $inst
+    lappend moving $inst
+  } elseif {[dict get $round_cells $name] ne [[$inst getMaster] getName] && $inst ni $moving} {
+    lappend moving $inst
+  }
+}
+utl::report "Extracted round: [llength $moving] cells added or resized."
+if {[llength $moving]} {
+  legalise $moving
+  global_connect
+}
+set reroute [dict create]
+foreach inst $moving {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![info exists round_pins($name)] || $round_pins($name) ne [net_signature $net]} {
+    dict set reroute $name $net
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "Extracted round: routing [dict size $reroute] nets again."
+global_route -end_incremental
+detailed_route {*}$route_args
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+set left [probe_clock_slew 2]
+if {[llength $left]} {
+  utl::warn FLW 725 "Clock drivers still within 5 ps of the slew limit after the round: [join $left {, }]"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -12,6 +13,26 @@ view = lay.LayoutView()
 view.load_layout(gds, 0)
 view.load_layer_props(properties)
 view.max_hier()
+
+# MARKS
+# MARKS names a file of "name x0 y0 x1 y1" lines in um, drawn as red frames a few um larger than the
+# cells, so that cells of a few um show at the picture's scale.
+markers = []
+marks = os.environ.get("MARKS", "")
+if marks:
+    for line in open(marks):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"layout_picture.py: unread line in {marks}: {line.strip()}")
+        x0, y0, x1, y1 = (float(word) for word in words[1:])
+        marker = lay.Marker(view)
+        marker.set(db.DBox(x0 - 4, y0 - 4, x1 + 4, y1 + 4))
+        marker.color = 0xff0000
+        marker.frame_color = 0xff0000
+        marker.line_width = 2
+        markers.append(marker)
+    if not markers:
+        sys.exit(f"layout_picture.py: no marks in {marks}")
 
 # ROUTING LAYERS
 # Metal1 to TopMetal1 and the cell outlines, without the front-end layers that hide the wiring.

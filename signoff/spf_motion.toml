@@ -19,8 +19,8 @@ gds = "build/$flow/results/ihp-sg13g2/spf/motion/6_final.gds"
 [frozen]
 start = "build/$flow/results/ihp-sg13g2/spf/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["motion_*", "u_motion.*"]
-reason = "the ECO's own cells: the MOTION registers of u_motion join the clock tree on new leaves (motion_*_leaf_*, motion_*_branch_*), which are the only clock tree changes it makes"
+except = ["motion_*", "u_motion.*", "u_outp.u_blend.row_end_q[4]_reg", "u_outp.u_blend.table_index3_q[4]_reg"]
+reason = "the ECO's own cells: the MOTION registers of u_motion join the clock tree on new leaves (motion_*_leaf_*, motion_*_branch_*); and the reroute pushed the clock slew of release 1.2's blend leaf clock_leaf_17360 (850 um of wire, 149.7 ps of the 150 ps limit in release 1.2) to 155 ps, so its two far registers, row_end_q[4] and table_index3_q[4], move to a new leaf beside them, motion_split_leaf_0 (runs/motion_eco.rst)"
 
 # CHANGE TARGETS
 # Derived in the run record of the ECO: no existing cell moves, the ECO adds at most twice the cells
@@ -28,6 +28,20 @@ reason = "the ECO's own cells: the MOTION registers of u_motion join the clock t
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The changed logic synthesizes to 862 cells without ABC's buffers (motion_delta_stat.txt of the
+# build), so at most 1,724 cells may be added, clock leaves, ties, scan enable buffers and repair
+# included.
+[[goal]]
+figure = "cells_added"
+max = 1724
+
+# The change itself touches about 95 of release 1.2's nets; the router moves neighbours of the new
+# wires as well, 1,783 nets in the first ECO database. At most 4% of the start's 63,000 nets may be
+# routed again, where a full reroute would count every one.
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
 
 # POWER
 [[goal]]

@@ -1,0 +1,144 @@
+Motion ECO: revision 1 on release 1.2's database
+================================================
+
+Revision 1 adds the read-only ``MOTION`` register at 0x14 and sets ``REVISION`` in ``CONFIG`` bits
+15:8 (specification, *Frame motion*; ``doc/interface.rst``). Release 1.2 (d9a4520) is frozen, so the
+change comes as an ECO: ``eco/motion.patch`` holds the RTL, model and bench changes, which ``make
+motion-src`` applies to a copy in ``build/motion_src``, and ``eco/motion.tcl`` adds the logic to
+release 1.2's final database as the flow variant ``motion``. ``signoff/spf_motion.toml`` signs it off
+with the same locked limits, a ``[frozen]`` table and the change's own targets.
+
+The change
+----------
+
+``u_motion`` (``rtl/spf_motion.sv`` of the patch) sums \|dx\| and \|dy\| of each vector write into two
+12-bit accumulators, hands a frame's sums to a four-entry queue at the frame's last vector, and loads
+``MOTION`` from the queue at the output's frame end, the edge at which ``FRAME_COUNT`` steps. The
+correlator gains the frame's last-vector flag, the CSR the read at 0x14 and the revision field. There
+are 148 new registers:
+
+=================================  ====  ==============================================
+registers                          bits  clock
+=================================  ====  ==============================================
+accumulators, write pointer        26    free ``clk`` tree, since they load on vector
+                                         writes and on the reset, which no gate holds
+                                         together
+queue entries                      96    the vector store's gated branch, whose enable
+                                         (a vector write) covers every load
+``MOTION``, read pointer           26    the status unit's gated branch, whose enable
+                                         holds the frame end and the reset
+=================================  ====  ==============================================
+
+How the netlist change was derived
+----------------------------------
+
+No tool computes a functional patch, so the change is restated on release 1.2's netlist in
+``eco/motion_delta.sv``: the patched ``spf_motion`` as it stands, the correlator's last-vector flag
+written on release 1.2's registers (``skip_q``, ``phase_q``, ``block_row_q``, the tracked frame's
+height in ``u_frames.frame_q[0]``, ``job_bottom_q``, ``job_bx_q``, the normalizer's ``wr_valid_q``,
+``wr_dx_q`` and ``wr_dy_q``), and the read data as release 1.2's read data ORed with ``MOTION`` at
+0x14 and with ``REVISION`` at 0x10. Release 1.2 reads 0 in both places, so the OR is exact. The flow's
+own synthesis (``make motion-delta``: ORFS's Yosys script with ``flow/synth.tcl``, the same cells,
+``dont_use`` list and ABC script) maps the module, and its netlist, read back as JSON, is what the ECO
+instantiates. ABC's buffers are joined out as the flow removes them, so the changed logic counts 862
+cells: 148 flops and 714 gates (``motion_delta_stat.txt`` of the build, 916 with ABC's buffers and
+the tie cell).
+
+The ECO connects each delta input to its release 1.2 net through a buffer of its own beside the
+driver, so that repair can rebuild every long net of the change without touching a net of release
+1.2; three nets already at the kit's fanout limit of eight hand their load with the most setup slack
+to that buffer. Each read data register's D pin moves to the delta's output, and the old D net feeds
+the new OR gate beside it.
+
+Sign-off's ``equiv`` compares the final netlist with a full synthesis of the patched RTL
+(``make motion-synth``, ``files.synth``), register by register, and passed in every ECO database that
+it was run on.
+
+The ECO
+-------
+
+``eco/motion.tcl`` runs on ``build/flow/results/ihp-sg13g2/spf/eco/6_final.odb`` (release 1.2's final
+database) in these steps:
+
+1. Import the delta's cells (flops as their scan twins) and nets, and rewire the read data registers.
+2. Place: every new cell at the mean of the pins it connects to, the flops pulled to their branch's
+   region (the normalizer's vector registers, the status counter), then legalised with every cell of
+   release 1.2 locked.
+3. Clock: each group of at most eight registers, found by halving on legal places, gets a new leaf of
+   its branch's own buffer on the branch's leaf level, or on a new branch buffer hung one level up.
+4. Ties for the reset pins, scan enable buffers, and the scan chains: 21 or 22 new flops into each of
+   chains 0 to 6, where each lengthens its chain's wire least, never between synchronizer stages.
+5. Repair on the placement's wire estimates with release 1.2's cells and nets held, aiming 1.2 ns
+   above the estimate for setup.
+6. Route: only the new nets and the nets whose pins changed lose their wires
+   (``motion_rerouted.txt``); global routing is incremental and detailed routing runs once.
+7. Probe (``eco/motion_probe.tcl``, a session of its own): extract as sign-off does and time the
+   clocks at the typical corner. With that extraction, setup and hold are repaired again (release
+   1.2's cells held in size and place), clock leaves within 5 ps of the 150 ps slew limit are split,
+   only the nets that this changes are routed again, and a second probe logs the result.
+8. Fill, then the motion variant's final report and GDS, and the timing view as sign-off times it.
+
+What failed on the way
+----------------------
+
+Each run below was a full ECO on the same start database, judged by ``signoff run
+signoff/spf_motion.toml`` or by the ECO's own timing view on sign-off's extraction.
+
+=====  ======================================================  ==========================================
+run    result                                                  cause and fix
+=====  ======================================================  ==========================================
+1      setup -3.37 ns on the accumulators; ``csr_araddr``      the timer had the start's extracted wires
+       ports met logic with no buffer; clock slew 265 ps at     and none for the new nets, so repair saw
+       queue entries; the netlist did not load (a net named     no load; the delta read the port nets;
+       as its cell)                                            clusters cut along one axis only; nets get
+                                                               their own names. Equivalence, bench,
+                                                               coverage, mutants, power, IR drop, DRC
+                                                               and LVS passed
+2      setup -1.75 ns                                          the vector write came from the gate's
+                                                               enable net, 6.5 ns into the cycle through
+                                                               release 1.2's fanout tree of ``skip_q``;
+                                                               the delta now reads the registers
+3      setup -0.82 ns; four blend registers at 161.5 ps of     placement estimates were right, but the
+       clock slew                                              router took the last wires around the
+                                                               vector store at three times their length;
+                                                               a blend leaf that release 1.2 had left at
+                                                               149.7 ps was moved by the router
+4      stopped by hand                                         same script as run 3 apart from the
+                                                               parasitics source
+5      setup -0.27 ns on warp queue registers of release 1.2   repair aimed 1.2 ns above the estimate and
+                                                               the new logic met; but a warp queue
+                                                               register's output net was rerouted at 223
+                                                               fF against 120 fF in release 1.2. Sizing
+                                                               up the blend leaf moved it by 2.4 um.
+                                                               Hence the extracted round of step 7, and
+                                                               leaves are split, not sized
+=====  ======================================================  ==========================================
+
+Open findings of release 1.2
+----------------------------
+
+Release 1.2's ECO no longer repeats clock wires to clock gates, and some gates hang far from their
+taps. ``make gate-wires`` (``scripts/gate_clock_wires.tcl``) reads release 1.2's final database with
+its slow-corner extraction and lists every clock gate's tap net: its routed length (the whole net),
+the distance from the tap to the gate, the net's sinks and the slew at the gate's clock pin. The ten
+longest, from the run on the release 1.2 build:
+
+=============================================  ================  ========  ========  =====  ========
+gate                                           tap               wire, um  dist, um  sinks  slew, ns
+=============================================  ================  ========  ========  =====  ========
+``u_bufs.u_cur_in.u_gate_word``                clkbuf_1_1_0_clk  1378.8    678.9     7      0.167
+``u_corr.g_lane[10].u_gate``                   clkbuf_1_1_0_clk  1378.8    793.0     7      0.201
+``u_corr.g_lane[12].u_gate``                   clkbuf_1_1_0_clk  1378.8    1032.6    7      0.205
+``u_corr.g_lane[8].u_gate``                    clkbuf_1_1_0_clk  1378.8    515.1     7      0.175
+``u_corr.g_lane[9].u_gate``                    clkbuf_1_1_0_clk  1378.8    593.6     7      0.190
+``u_bufs.u_cur_in.u_gate_low``                 delaybuf_2_clk    1122.6    419.8     5      0.147
+``u_corr.g_lane[11].u_slot.u_gate_slot``       delaybuf_2_clk    1122.6    695.8     5      0.173
+``u_corr.g_lane[12].u_slot.u_gate_slot``       delaybuf_2_clk    1122.6    819.2     5      0.175
+``u_corr.g_lane[5].u_slot.u_gate_slot``        delaybuf_2_clk    1122.6    198.6     5      0.133
+``u_corr.g_lane[6].u_slot.u_gate_slot``        delaybuf_2_clk    1122.6    76.6      5      0.132
+=============================================  ================  ========  ========  =====  ========
+
+Of the 54 gates, 9 see more than 0.15 ns of slew at their clock pin, up to 0.205 ns. The gates'
+clock pins are not registers, so sign-off's 150 ps clock slew limit does not bind them, and their
+gated branches meet it. The base flow stays frozen, so these stay open (README). The script fails on
+a missing or damaged parasitics file, a net missing from it, and a gate that no clock reaches.
