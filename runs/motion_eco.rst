@@ -112,9 +112,76 @@ run    result                                                  cause and fix
                                                                up the blend leaf moved it by 2.4 um.
                                                                Hence the extracted round of step 7, and
                                                                leaves are split, not sized
+6      signed off in the working build (below)                 the extracted round repaired the warp
+                                                               queue paths (-0.27 to +0.04 ns on the
+                                                               probe's extraction, 13 nets routed again)
+                                                               and split the blend leaf
 =====  ======================================================  ==========================================
 
-Open findings of release 1.2
+Run 6 took 30 minutes on 8 threads, the final report, GDS and timing view included. Its log reads::
+
+   Delta: 862 cells from synthesis, 148 registers, 714 gates, ...
+   Input buffers: 39, loads handed over from full nets: u_corr.tap_load_q_reg/SCD, ...
+   Clock free: 26 registers on 4 new leaves of sg13g2_buf_4.
+   Clock vectors: 96 registers on 12 new leaves of sg13g2_buf_4.
+   Clock status: 26 registers on 4 new leaves of sg13g2_buf_4.
+   Scan chain 0: 1142 registers. ... Scan chain 7: 609 registers.
+   Routing 1052 new nets and 93 changed nets of release 1.2.
+   Clock slew at typ_1p20V_25C: 8599 register pins, worst 0.1551 ns, 1 drivers within 0.005 ns of 0.150 ns
+   Clock leaf clock_leaf_17360: 2 of 4 registers moved to motion_split_leaf_0 on clknet_3_3_0_u_outp.u_blend.gclk.
+   Extracted round: routing 13 nets again.
+   Clock slew at typ_1p20V_25C: 8599 register pins, worst 0.1162 ns, 0 drivers within 0.005 ns of 0.150 ns
+
+Result
+------
+
+The working build is release 1.2's database as its release build left it, with ``make motion-eco``
+of commit 0acc531 (run 6). ``signoff run signoff/spf_motion.toml`` on it passed 29 groups, among them
+equivalence, slack in both modes at every corner, the electrical limits, clocks, routing, antennas,
+the grid, IR drop, power, DRC, LVS, the bench, gate-level simulation, coverage and mutants. It failed
+``frozen`` on the two blend registers of the split leaf, which 0acc531 lists as exceptions (``--only
+frozen`` then passes), and ``record``, which needs a recorded run. ``make own-checks VARIANT=motion``
+passed.
+
+=====================================  ===============  ==============================  ===========
+figure                                 release 1.2      ECO database (working build)    limit
+=====================================  ===============  ==============================  ===========
+setup, slow                            +0.159 ns        +0.033 ns (``u_motion.entry_q``)  at least 0
+hold, fast                             +0.042 ns        +0.041 ns                       at least 0
+worst register clock slew, typical     149.7 ps         116.2 ps                        150 ps
+skew over both trees, slow / fast      0.303 / 0.160    0.330 / 0.158 ns                0.43 ns
+SRAM clock lead, slow                  0.67 to 0.99 ns  0.68 to 1.01 ns                 0.5 to 1.05
+power on the workload                  43.03 mW         43.30 mW                        goal 46 mW
+clock / register power                 12.00 / 23.06    12.14 / 23.18 mW                reported
+placed cells                           61,689           62,777                          reported
+cell area                              1,039,850 um2    1,057,396 um2                   reported
+IR drop, VDD                           0.11%            0.11%                           3%
+scan chains 0 to 6                     1,120 to 1,121   1,141 to 1,142                  within one
+port registers, slices                 72.9 um, 1,888   72.9 um, 1,888                  100, 2 um
+=====================================  ===============  ==============================  ===========
+
+The ``[frozen]`` figures, against release 1.2's final database:
+
+=================  =======  =====  =================================================================
+figure             value    bound  derivation
+=================  =======  =====  =================================================================
+cells_moved        0        0      no cell of release 1.2 may move
+cells_added        1,054    1,724  twice the 862 cells of the changed logic's own synthesis: 862
+                                   delta cells, 39 input buffers, 23 clock cells, 19 ties, 19 scan
+                                   enable buffers, repair and the split leaf
+cells_removed      0        none   fill cells are not counted
+nets_rerouted      1,930    2,500  about 95 nets that the change touches and the neighbours that the
+                                   router moves; 4% of the start's 63,000 nets, where a full reroute
+                                   counts every one
+=================  =======  =====  =================================================================
+
+Equivalence passed against ``make motion-synth``. The shift simulation traced 8 chains with 8,599
+flops and passed in every chain from zeros, ones and random starts. ``scripts/frame384.sh`` on the
+patched RTL measured 1,722,344 cycles, as for release 1.2.
+
+Not run yet: the release run from an empty build folder, its confirming ``make signoff``, the
+``--release`` runs of both configurations, ``make handoff VARIANT=motion`` and ``make lef-compare``.
+
 ----------------------------
 
 Release 1.2's ECO no longer repeats clock wires to clock gates, and some gates hang far from their

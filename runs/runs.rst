@@ -44,4 +44,7 @@ gated, working build              grt      0.00      0.00      +0.08    0       
 gated, release run 1, ECO         eco      +0.094    0.00      +0.006   0         0     1,041,789     61,747  8669b44
 gated, release run 2, ECO         eco      +0.050    0.00      +0.056   0         0     1,040,939     61,722  151d75d
 gated, release run 5, ECO         eco      +0.159    0.00      +0.042   0         0     1,039,850     61,689  a69c690
+motion ECO run 1                  eco      -3.37     -228.1    +0.042   0         0     1,056,460     62,700  uncommitted
+motion ECO run 3                  eco      -0.82     -23.56    +0.041   0         n/a   n/a           n/a     uncommitted
+motion ECO run 6, working build   eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========

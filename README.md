@@ -13,6 +13,46 @@ four SRAMs of the north row (prev0, prev1, cur0, cur1), the three of the south r
 logic between them and the TopMetal1 supply straps. The stream pins and their port registers sit in
 the empty corners east of cur1 and west of ref0 (`runs/fourth_route.rst`).
 
+## Release 1.3: revision 1 by ECO (in progress)
+
+Release 1.2 (d9a4520) is frozen: its RTL and flow scripts stay as they are, `make` rebuilds its
+database, and changes come as ECOs. The first is revision 1, which adds the read-only `MOTION`
+register (per-frame sums of |dx| and |dy| of the block vectors) at 0x14 and sets `REVISION` to 1 in
+`CONFIG` bits 15:8 (`doc/interface.rst`, specification *Frame motion*). `eco/motion.patch` holds the
+RTL, model and bench changes, which `make motion-src` applies to a copy in `build/motion_src`;
+`eco/motion.tcl` adds the changed logic to release 1.2's final database as the flow variant `motion`;
+`signoff/spf_motion.toml` signs it off with the same locked limits, a `[frozen]` table against release
+1.2's database and the change's own targets (`runs/motion_eco.rst`).
+
+Release 1.3 is not made yet: its release run, one `make signoff SIGNOFF_ARGS=--record` from an empty
+build folder that builds release 1.2's database, the ECO and both configurations, has not finished.
+The working build below is release 1.2's database from its release build with the ECO of commit
+0acc531. There `signoff run signoff/spf_motion.toml` passed 29 groups and failed two: `frozen`, on two
+blend registers that the ECO moves to a new clock leaf, which commit 0acc531 lists as exceptions (the
+frozen check passes with them), and `record`, since `runs/signoff.csv` has no `spf_motion` rows before
+a recorded run. Every own check passed on the ECO database (`make own-checks VARIANT=motion`).
+
+| item | limit | release 1.2 | ECO database, working build (0acc531) |
+|---|---|---|---|
+| setup, slow, sign-off | at least 0 | +0.159 ns | +0.033 ns |
+| hold, fast, sign-off | at least 0 | +0.042 ns | +0.041 ns |
+| slew, capacitance, fanout, clock slew | the kit's limits, 150 ps | met | met (clock slew at most 116 ps) |
+| power on the workload, sign-off | goal 46 mW | 43.03 mW | 43.30 mW |
+| skew over both trees, own clock report | within 0.43 ns | 0.303 ns slow, 0.160 ns fast | 0.330 ns slow, 0.158 ns fast |
+| SRAM clock lead, own clock report | 0.5 to 1.05 ns slow | 0.67 to 0.99 ns | 0.68 to 1.01 ns |
+| cells moved, added, removed | 0, at most 1,724, reported | | 0, 1,054, 0 |
+| nets routed again | at most 2,500 | | 1,930 |
+| pins, port registers, slices | as planned, 100 um, 2 um | passed, 72.9 um | passed, 72.9 um |
+| scan | 8 chains, 0 to 6 within one flop | 1,120 to 1,121, and 609 | 1,141 to 1,142, and 609 |
+| equivalence with the patched RTL's synthesis | proved | | passed |
+| coverage, mutants of the patched RTL | 90%, 26 of 30 and 14 of 20 | | 100% lines, 99.29% branches; 28 of 30, 20 of 20 |
+| `bench_block_cycles`, 384-row frame | 4,500, 1,728,000 | 4,422, 1,722,344 | 4,422, 1,722,344 |
+
+`make trace-compare` runs every base bench test on release 1.2's RTL and on the patched RTL and finds
+every output port equal in every cycle, apart from `csr_rdata` bits 15:8 while they hold a `CONFIG`
+read (7 reads in two tests). The layout picture of the change, its new cells framed in red, is
+`runs/motion_eco.png`.
+
 ## Release 1.2
 
 Release 1.2 is commit d9a4520. `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`, run once
@@ -106,6 +146,19 @@ The power figure is the sign-off's, at typ_1p20V_25C, with the activity of the s
 
 ## Closed and open
 
+Changed since release 1.2:
+
+- Bench. The prevlag case runs three 80-row frames, so the output waits for persisted rows past
+  global row 64; that kills the `prev_rows_needed_q` bit 6 survivor. The `first_q` survivor is shown
+  equivalent on every input that the specification allows (`doc/test_plan.rst`, Mutant survivors).
+- Revision 1 as an ECO (above): the patch, its bench checks of `MOTION` and `REVISION` in every run
+  (`doc/test_plan.rst`, Revision 1 bench), the review of the change (`doc/design_review.rst`, M1 to
+  M4), the changed logic restated on release 1.2's registers in `eco/motion_delta.sv` and synthesized
+  by the flow's own script, and the ECO on the routed database with an extracted round after its
+  reroute (`runs/motion_eco.rst`). CI applies the patch and runs the patched bench (`make
+  motion-bench`).
+- `make trace-compare` now holds the patched RTL to release 1.2's, with the one named exception.
+
 Changed since release 1.1:
 
 - Clock gating. 40 new clock gates (`spf_clock_gate`, test enable on `scan_en`) put the rarely
@@ -154,20 +207,31 @@ Open or not checked:
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`), and density is not checked.
   They had not finished after 2.5 hours on this die.
 - The `rtl` check rests 32 of about 27,600 compare points on random cycles, not on proof.
-- The bench weaknesses in `doc/test_plan.rst`: 13 lanes and frames of at most 64 rows in the bench
+- The bench weaknesses in `doc/test_plan.rst`: 13 lanes and frames of at most 80 rows in the bench
   runs, one stall seed, timing-only mutant survivors (`runs/mutants.rst`), the `ref_` readiness check
   seeing only a lower bound on tracking progress, and table writes judged only with `out_tready` high.
 - The 384-row frame runs at 4,486 cycles a block, 14 under the limit, and `ref_tready` stays low at
   most 70,832 cycles against its 72,000-cycle bound.
 - IR drop is static and fed over all 317 TopMetal1 pin shapes; the chip's own drop adds to it.
 - The LEF's antenna figures are whole-net totals on the pin layer, without a breakdown by layer.
-- The mutant draw of the release 1.2 RTL leaves two survivors that the locked bench does not catch
-  (`signoff/pending`, `doc/test_plan.rst`), and some terms of the gate enables are redundant in
-  reachable states, so mutants there would survive too.
-- The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm.
-- The ECO aligns the gated branches once, on the routed tree before its repair and reroute. Its probe
-  after the reroute logs the spread (0.303 ns in the release 1.2 build) but moves nothing, and its
-  second capacitance round has had no driver to mend in any run, so that path has not run yet.
+- The mutant draws leave two survivors that are equivalent on every allowed input, the `cur_` input's
+  `first_q` and bit 4 of a vector's \|dx\| in `u_motion` (`signoff/pending`, `doc/test_plan.rst`),
+  and some terms of the gate enables are redundant in reachable states, so mutants there would
+  survive too.
+- Release 1.3 is not made: its release run had not finished (above), so neither its confirming
+  `make signoff`, `--release` of both configurations nor `make handoff VARIANT=motion` and `make
+  lef-compare` have been run.
+- The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm. One
+  of its leaves sat at 149.7 ps of clock slew in release 1.2, and the motion ECO splits it when its
+  reroute pushes it over.
+- Nine clock gates see more than 0.15 ns of slew at their clock pins in release 1.2, up to 0.205 ns on
+  the lanes' gates 0.5 to 1 mm from their tap (`make gate-wires`, `runs/motion_eco.rst`). Gate clock
+  pins are not held to the register limit, and the base flow stays frozen.
+- Release 1.2's ECO aligns the gated branches once, on the routed tree before its repair and reroute.
+  Its probe after the reroute logs the spread but moves nothing, and its second capacitance round has
+  had no driver to mend in any run, so that path has not run yet.
+- The motion ECO's setup margin is thin (+0.033 ns in the working build), on a queue entry of the new
+  logic; the router detours the new wires around the vector store.
 
 The block is flat, so its timing is flat: every path is timed in one netlist with the parasitics of
 the whole layout, and there is no partition whose budgets could disagree with the top.
@@ -194,19 +258,27 @@ the port budgets, IR drop and power.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the pin plan check, the bench through
-`signoff run signoff/spf.toml --only lock,design,bench`, the mutants, the coverage, the four-state
+`signoff run signoff/spf.toml --only lock,design,bench`, the patched bench of the motion ECO, the mutants, the coverage, the four-state
 check, the flow through global placement with its log and floorplan checks, and `signoff run --early`
-on the placed database. It took 21 minutes on a clean clone of commit 80d47c1, beside a flow run on 8 threads.
+on the placed database. It took 13.6 minutes on a clean clone of commit 92d931d, beside an ECO run on 8 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO, runs
-`signoff run signoff/spf.toml` on the result and then every own check, and fails when any of them
-fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the flow to GDS
+`signoff run signoff/spf.toml` on the result and then every own check, while the motion ECO runs
+beside it; then `signoff run signoff/spf_motion.toml` and every own check on the motion database. It
+fails when any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the flow to GDS
 takes about an hour, the ECO about 35 minutes, the sign-off run about 20 and the own checks about 15.
 
 | target | what it does |
 |---|---|
 | `make synth` ... `make grt`, `make route`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow/` |
 | `make eco` | `flow/eco.tcl` on the routed database, then the eco variant's final report and GDS |
+| `make motion-src`, `make motion-bench` | `eco/motion.patch` applied to a copy in `build/motion_src`, and the patched bench on it |
+| `make motion-synth`, `make motion-delta`, `make motion-eco` | the patched RTL's synthesis, the changed logic's synthesis, and `eco/motion.tcl` on release 1.2's final database with the motion variant's final report, GDS and timing view |
+| `make trace-compare` | every base bench test on release 1.2's RTL and on the patched RTL, every output port in every cycle |
+| `VARIANT=motion` | with the own checks, `own-checks`, `handoff` and `picture`-like targets, the motion ECO's database and the patched sources |
+| `make lef-compare` | the motion ECO's LEF against release 1.2's, after both hand-offs |
+| `make gate-wires` | tap wire and clock pin slew of every clock gate |
+| `make motion-picture` | `runs/motion_eco.png`, the ECO's cells framed in red |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage`, `make mutants` | the sign-off's coverage and mutant checks |
 | `make check-final` | floorplan, port register, scan and slice check on the final database |
