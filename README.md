@@ -219,8 +219,8 @@ Open or not checked:
   and some terms of the gate enables are redundant in reachable states, so mutants there would
   survive too.
 - Release 1.3 is not made: its release run had not finished (above), so neither its confirming
-  `make signoff`, `--release` of both configurations nor `make handoff VARIANT=motion` and `make
-  lef-compare` have been run.
+  `make signoff` nor `--release` of both configurations has been run. In the working build the
+  motion database's views read back and its LEF equals release 1.2's (`make lef-compare`).
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm. One
   of its leaves sat at 149.7 ps of clock slew in release 1.2, and the motion ECO splits it when its
   reroute pushes it over.
