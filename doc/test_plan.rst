@@ -380,6 +380,11 @@ takes the next read address. The base bench's own ``CONFIG`` expectation (revisi
 ``CONFIG`` bit 16 set) fail. The base bench reads 0x14 once, during the second frame of ``test=csr``,
 while ``MOTION`` is still 0, so the comparison says nothing about ``MOTION`` itself.
 
+In the sign-off run of the motion ECO's working build (``runs/motion_eco.rst``) the patched bench
+passed 12 of 12 runs (``bench_block_cycles`` 4,422, ``rtl_simulation_s`` 23.2), gate-level simulation
+24 of 24 items, coverage 100% of lines and 99.29% of branches, and the mutant draw 28 of 30 over all
+modules and 20 of 20 in control logic.
+
 Weaknesses of the revision 1 bench:
 
 - Both ``rst_n`` cuts in mid-frame come while ``MOTION`` is 0; a reset that clears a nonzero value is
