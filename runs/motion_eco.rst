@@ -183,7 +183,16 @@ patched RTL measured 1,722,344 cycles, as for release 1.2.
 PASSED``, 4.9 minutes on 4 threads), and ``make lef-compare`` found its ``spf.lef`` equal byte for
 byte to release 1.2's from the release 1.2 hand-off (``LEF COMPARE PASS``).
 
-Not run yet: the release run from an empty build folder, its confirming ``make signoff`` and the
+The release run of commit 0acc531 (a clean clone, ``make signoff NUM_CORES=8 SIGNOFF_J=8
+SIGNOFF_ARGS=--record`` from an empty build folder, 153 minutes) rebuilt release 1.2's database and the
+ECO with the same log lines and figures as the working build, and read::
+
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS (eco)
+   SIGNOFF PASS spf_motion: 30 passed; not applicable: rebuilt, levels, faults, record
+   OWN CHECKS PASS (motion)
+
+Not run yet: its confirming ``make signoff`` with the recorded ``runs/signoff.csv``, and the
 ``--release`` runs of both configurations.
 
 ----------------------------

@@ -13,7 +13,7 @@ four SRAMs of the north row (prev0, prev1, cur0, cur1), the three of the south r
 logic between them and the TopMetal1 supply straps. The stream pins and their port registers sit in
 the empty corners east of cur1 and west of ref0 (`runs/fourth_route.rst`).
 
-## Release 1.3: revision 1 by ECO (in progress)
+## Release 1.3: revision 1 by ECO (release run passed, not yet named)
 
 Release 1.2 (d9a4520) is frozen: its RTL and flow scripts stay as they are, `make` rebuilds its
 database, and changes come as ECOs. The first is revision 1, which adds the read-only `MOTION`
@@ -24,13 +24,14 @@ RTL, model and bench changes, which `make motion-src` applies to a copy in `buil
 `signoff/spf_motion.toml` signs it off with the same locked limits, a `[frozen]` table against release
 1.2's database and the change's own targets (`runs/motion_eco.rst`).
 
-Release 1.3 is not made yet: its release run, one `make signoff SIGNOFF_ARGS=--record` from an empty
-build folder that builds release 1.2's database, the ECO and both configurations, has not finished.
-The working build below is release 1.2's database from its release build with the ECO of commit
-0acc531. There `signoff run signoff/spf_motion.toml` passed 29 groups and failed two: `frozen`, on two
-blend registers that the ECO moves to a new clock leaf, which commit 0acc531 lists as exceptions (the
-frozen check passes with them), and `record`, since `runs/signoff.csv` has no `spf_motion` rows before
-a recorded run. Every own check passed on the ECO database (`make own-checks VARIANT=motion`).
+The release run of commit 0acc531, one `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`
+without a stop from an empty build folder in a clean clone (08:43 to 11:16, 153 minutes), built
+release 1.2's database, the ECO and both configurations, and read **SIGNOFF PASS** at `spf` (29
+passed) and at `spf_motion` (30 passed), with OWN CHECKS PASS on both databases. Its figures equal
+those of the working build below, and the commit that adds its `runs/signoff.csv` is the candidate
+for release 1.3. Not run yet: the confirming `make signoff` at that commit, `--release` of both
+configurations and `make handoff VARIANT=motion` in the release build, so release 1.3 is not named.
+In the working build the motion database's views read back and its LEF equals release 1.2's.
 
 | item | limit | release 1.2 | ECO database, working build (0acc531) |
 |---|---|---|---|
@@ -218,9 +219,9 @@ Open or not checked:
   `first_q` and bit 4 of a vector's \|dx\| in `u_motion` (`signoff/pending`, `doc/test_plan.rst`),
   and some terms of the gate enables are redundant in reachable states, so mutants there would
   survive too.
-- Release 1.3 is not made: its release run had not finished (above), so neither its confirming
-  `make signoff` nor `--release` of both configurations has been run. In the working build the
-  motion database's views read back and its LEF equals release 1.2's (`make lef-compare`).
+- Release 1.3 is not named: its release run passed at both configurations (above), but its
+  confirming `make signoff`, `--release` of both configurations and the hand-off of the release build
+  have not been run.
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm. One
   of its leaves sat at 149.7 ps of clock slew in release 1.2, and the motion ECO splits it when its
   reroute pushes it over.
