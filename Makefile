@@ -297,6 +297,12 @@ picture: $(FINAL_STAMP)
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # The motion ECO's database around its change, its own cells framed in red
+# Wire of the motion ECO against release 1.2's final database, by kind of new net (runs/motion_eco.rst)
+.PHONY: motion-wire
+motion-wire: $(STAMPS)/motion.done
+	BASE=$(ECO_RESULTS)/6_final.odb ODB=$(MOTION_RESULTS)/6_final.odb \
+	  openroad -python -exit -no_init -no_splash scripts/motion_wire.py
+
 .PHONY: motion-picture
 motion-picture: $(STAMPS)/motion.done
 	ODB=$(MOTION_RESULTS)/6_final.odb OUT=$(MOTION_RESULTS)/motion_marks.txt openroad -exit -no_init -no_splash \
@@ -373,3 +379,9 @@ lef-compare:
 	  diff $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef | head -20; \
 	  echo "LEF COMPARE FAIL: the LEFs differ"; exit 1; \
 	fi
+
+# The motion ECO's hand-off views against release 1.2's: LEF, slice script, SDC lines, and the largest
+# change of each timing model's arcs by port (doc/integration.rst, Revision 1).
+.PHONY: view-compare
+view-compare:
+	$(PYTHON_EXE) scripts/view_compare.py $(WORK)/handoff $(WORK)/handoff_motion

@@ -296,11 +296,50 @@ Revision 1
 Revision 1 (the motion ECO, ``runs/motion_eco.rst``) adds the ``MOTION`` register and the ``CONFIG``
 revision field to release 1.2's layout. No pin, pin shape, strap or obstruction moves, so the chip
 keeps release 1.2's abstract: ``make lef-compare`` checks that the ``spf.lef`` written by ``make
-handoff VARIANT=motion`` equals release 1.2's byte for byte. The slice script and both SDC files are
-unchanged as well, since no sliced register, port or constraint changes.
+handoff VARIANT=motion`` equals release 1.2's byte for byte. The slice script is unchanged, since no
+sliced register moves. Software tells the two designs apart by ``CONFIG`` bits 15:8 (0 in release
+1.2, 1 in revision 1).
 
-The chip team must take again the GDS, both netlists, both SPEF files and the four timing models. The
-new logic feeds the read data registers behind ``csr_araddr``, so the setup and hold arcs of
-``csr_araddr`` against ``axil_clk`` can move by a few picoseconds, and the new registers add to the
-block's clock and total power (``runs/motion_eco.rst``). Software tells the two designs apart by
-``CONFIG`` bits 15:8 (0 in release 1.2, 1 in revision 1).
+The chip team must take again the GDS, both netlists, both SPEF files, both SDC files and the four
+timing models. ``make view-compare`` (``scripts/view_compare.py``) sets the two hand-offs side by
+side; in the release 1.3 build (both hand-offs made there at a102ce1) it found:
+
+* LEF and slice script equal.
+* Each SDC file differs in two lines, the reference pins of the port budgets, which are the
+  registers nearest each clock's mean arrival and move with the new registers: ``clk`` counts from
+  ``u_outp.u_warp.u_field.upper_dx_q[4]_reg/CLK`` in place of
+  ``u_bufs.u_prev1_port.wdata_q[30]_reg/CLK``, and ``axil_clk`` from ``u_csr.table_q[7][0]_reg/CLK``
+  in place of ``u_csr.table_q[24][7]_reg/CLK``. Every budget and every other line is equal.
+* The timing models' arcs changed as below, each figure the largest change over every bit and table
+  entry, revision 1 minus release 1.2, in the functional models (the shift models give the same
+  figures, and the reset pins' shift arcs besides).
+
+======================================  =======================  ===================
+arc                                     slow, ns                 fast, ns
+======================================  =======================  ===================
+``csr_araddr`` setup to ``axil_clk``    +0.886                   +0.282
+``csr_araddr`` hold to ``axil_clk``     -0.539 to +0.215         -0.191 to +0.095
+``out_tvalid`` clock-to-output          +0.165                   +0.052
+``out_tdata`` clock-to-output           +0.161 (bit 22), other   +0.050
+                                        bits at most +0.028
+``csr_wdata`` setup to ``axil_clk``     -0.064 to +0.123         -0.020 to +0.039
+``scan_out`` clock-to-output            +0.076                   +0.030
+``scan_in`` setup and hold              within 0.067             within 0.027
+``csr_rvalid`` clock-to-output          -0.056                   -0.017
+every other arc of the stream and CSR   within 0.031             within 0.012
+ports
+``rst_n`` setup, shift models only      +0.435 to ``axil_clk``,  +0.153, +0.095
+                                        +0.322 to ``clk``
+======================================  =======================  ===================
+
+``csr_araddr`` now also selects ``MOTION`` and ``REVISION``: from the address the new decode runs to
+the read data registers. From ``csr_araddr[6]``, whose setup arc grew most, the worst path under the
+hand-off's functional constraints at the slow corner now ends at ``u_csr.rdata_q[10]`` with 3.24 ns
+of slack, against 4.17 ns (to ``u_csr.rdata_q[3]``) in release 1.2.
+``out_tvalid`` and ``out_tdata[22]`` come from port registers whose output nets also run about 1 mm
+to the next scan flop, in release 1.2 too: the motion ECO opened scan chain 4 on ``out_tvalid``'s net
+(998 um became 1,270 um, with four antenna diodes), and new wire beside ``out_tdata[22]``'s raised its
+capacitance from 136 to 163 fF at the same length. The other stream arcs move with the clock tree's
+latency, which the new leaves raise at the slow corner by 29 ps at ``out_tvalid``'s register and 24 ps
+at ``out_tdata[22]``'s. Every arc is inside the
+port budgets that sign-off holds it to.

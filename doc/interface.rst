@@ -9,47 +9,47 @@ can be seen at the pins and in the registers.
 Ports
 -----
 
-================  ====  =====  ==========  =====================================================
-port              dir   width  clock       function
-================  ====  =====  ==========  =====================================================
-``clk``           in    1                  main clock, 8.695 ns
-``rst_n``         in    1      async       reset of the ``clk`` domain, active low
-``axil_clk``      in    1                  AXI4-Lite clock, 17.39 ns, rising edges on ``clk``'s
-``axil_rst_n``    in    1      async       reset of the ``axil_clk`` domain, active low
-``test_mode``     in    1      static      1 in scan test, 0 in operation
-``scan_en``       in    1      ``clk``     scan shift enable, 0 in operation
-``scan_in``       in    8      ``clk``     scan chain inputs (chain 7 on ``axil_clk``)
-``scan_out``      out   8      ``clk``     scan chain outputs (chain 7 on ``axil_clk``)
-``cur_tdata``     in    32     ``clk``     current frame, four pixels, leftmost in bits 7:0
+================  ====  =====  ============  =====================================================
+port              dir   width  clock         function
+================  ====  =====  ============  =====================================================
+``clk``           in    1                    main clock, 8.695 ns
+``rst_n``         in    1      async         reset of the ``clk`` domain, active low
+``axil_clk``      in    1                    AXI4-Lite clock, 17.39 ns, rising edges on ``clk``'s
+``axil_rst_n``    in    1      async         reset of the ``axil_clk`` domain, active low
+``test_mode``     in    1      static        1 in scan test, 0 in operation
+``scan_en``       in    1      ``clk``       scan shift enable, 0 in operation
+``scan_in``       in    8      ``clk``       scan chain inputs (chain 7 on ``axil_clk``)
+``scan_out``      out   8      ``clk``       scan chain outputs (chain 7 on ``axil_clk``)
+``cur_tdata``     in    32     ``clk``       current frame, four pixels, leftmost in bits 7:0
 ``cur_tvalid``    in    1      ``clk``
 ``cur_tready``    out   1      ``clk``
-``cur_tlast``     in    1      ``clk``     last beat of a row
-``cur_tuser``     in    1      ``clk``     first beat of a frame
-``ref_t*``        both         ``clk``     previous detected frame, same five signals
-``prev_t*``       both         ``clk``     previous persisted frame, same five signals
-``out_tdata``     out   32     ``clk``     persisted frame
+``cur_tlast``     in    1      ``clk``       last beat of a row
+``cur_tuser``     in    1      ``clk``       first beat of a frame
+``ref_t*``        both         ``clk``       previous detected frame, same five signals
+``prev_t*``       both         ``clk``       previous persisted frame, same five signals
+``out_tdata``     out   32     ``clk``       persisted frame
 ``out_tvalid``    out   1      ``clk``
 ``out_tready``    in    1      ``clk``
-``out_tlast``     out   1      ``clk``     last beat of a row
-``out_tuser``     out   1      ``clk``     first beat of a frame
-``csr_awaddr``    in    8      ``axil_clk`` byte address; bits 1:0 are ignored
+``out_tlast``     out   1      ``clk``       last beat of a row
+``out_tuser``     out   1      ``clk``       first beat of a frame
+``csr_awaddr``    in    8      ``axil_clk``  byte address; bits 1:0 are ignored
 ``csr_awvalid``   in    1      ``axil_clk``
 ``csr_awready``   out   1      ``axil_clk``
 ``csr_wdata``     in    32     ``axil_clk``
-``csr_wstrb``     in    4      ``axil_clk`` byte enables, honoured by the table only
+``csr_wstrb``     in    4      ``axil_clk``  byte enables, honoured by the table only
 ``csr_wvalid``    in    1      ``axil_clk``
 ``csr_wready``    out   1      ``axil_clk``
-``csr_bresp``     out   2      ``axil_clk`` always OKAY
+``csr_bresp``     out   2      ``axil_clk``  always OKAY
 ``csr_bvalid``    out   1      ``axil_clk``
 ``csr_bready``    in    1      ``axil_clk``
-``csr_araddr``    in    8      ``axil_clk`` byte address; bits 1:0 are ignored
+``csr_araddr``    in    8      ``axil_clk``  byte address; bits 1:0 are ignored
 ``csr_arvalid``   in    1      ``axil_clk``
 ``csr_arready``   out   1      ``axil_clk``
 ``csr_rdata``     out   32     ``axil_clk``
-``csr_rresp``     out   2      ``axil_clk`` always OKAY
+``csr_rresp``     out   2      ``axil_clk``  always OKAY
 ``csr_rvalid``    out   1      ``axil_clk``
 ``csr_rready``    in    1      ``axil_clk``
-================  ====  =====  ==========  =====================================================
+================  ====  =====  ============  =====================================================
 
 The AXI4-Lite protection signals are not used and not present. Port budgets and loads are the
 specification's: 3.1 ns on ``cur_``, 3.5 ns on ``ref_``, ``prev_`` and ``out_``, 8.7 ns on ``csr_``,

@@ -105,7 +105,7 @@ Peak search
 
 The offsets of a block are searched in a fixed order: dy from -8 to +8, and within each dy, dx from -L
 to +L. A candidate replaces the best so far if it is not excluded and either there is no best yet, its
-score is greater, or its score is equal and its displacement d = |dx| + |dy| is smaller. So ties go to
+score is greater, or its score is equal and its displacement d = \|dx\| + \|dy\| is smaller. So ties go to
 the smaller displacement, and among equal displacements to the offset searched first.
 
 If var_c = 0 (a flat block) or every offset is excluded, the block gets the vector (0, 0) and score

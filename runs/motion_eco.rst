@@ -88,8 +88,8 @@ signoff/spf_motion.toml`` or by the ECO's own timing view on sign-off's extracti
 run    result                                                  cause and fix
 =====  ======================================================  ==========================================
 1      setup -3.37 ns on the accumulators; ``csr_araddr``      the timer had the start's extracted wires
-       ports met logic with no buffer; clock slew 265 ps at     and none for the new nets, so repair saw
-       queue entries; the netlist did not load (a net named     no load; the delta read the port nets;
+       ports met logic with no buffer; clock slew 265 ps at    and none for the new nets, so repair saw
+       queue entries; the netlist did not load (a net named    no load; the delta read the port nets;
        as its cell)                                            clusters cut along one axis only; nets get
                                                                their own names. Equivalence, bench,
                                                                coverage, mutants, power, IR drop, DRC
@@ -143,22 +143,22 @@ the grid, IR drop, power, DRC, LVS, the bench, gate-level simulation, coverage a
 frozen`` then passes), and ``record``, which needs a recorded run. ``make own-checks VARIANT=motion``
 passed.
 
-=====================================  ===============  ==============================  ===========
-figure                                 release 1.2      ECO database (working build)    limit
-=====================================  ===============  ==============================  ===========
-setup, slow                            +0.159 ns        +0.033 ns (``u_motion.entry_q``)  at least 0
-hold, fast                             +0.042 ns        +0.041 ns                       at least 0
-worst register clock slew, typical     149.7 ps         116.2 ps                        150 ps
-skew over both trees, slow / fast      0.303 / 0.160    0.330 / 0.158 ns                0.43 ns
-SRAM clock lead, slow                  0.67 to 0.99 ns  0.68 to 1.01 ns                 0.5 to 1.05
-power on the workload                  43.03 mW         43.30 mW                        goal 46 mW
-clock / register power                 12.00 / 23.06    12.14 / 23.18 mW                reported
-placed cells                           61,689           62,777                          reported
-cell area                              1,039,850 um2    1,057,396 um2                   reported
-IR drop, VDD                           0.11%            0.11%                           3%
-scan chains 0 to 6                     1,120 to 1,121   1,141 to 1,142                  within one
-port registers, slices                 72.9 um, 1,888   72.9 um, 1,888                  100, 2 um
-=====================================  ===============  ==============================  ===========
+=====================================  ===============  ==================================  ===========
+figure                                 release 1.2      ECO database (working build)        limit
+=====================================  ===============  ==================================  ===========
+setup, slow                            +0.159 ns        +0.033 ns (``u_motion.entry_q``)    at least 0
+hold, fast                             +0.042 ns        +0.041 ns                           at least 0
+worst register clock slew, typical     149.7 ps         116.2 ps                            150 ps
+skew over both trees, slow / fast      0.303 / 0.160    0.330 / 0.158 ns                    0.43 ns
+SRAM clock lead, slow                  0.67 to 0.99 ns  0.68 to 1.01 ns                     0.5 to 1.05
+power on the workload                  43.03 mW         43.30 mW                            goal 46 mW
+clock / register power                 12.00 / 23.06    12.14 / 23.18 mW                    reported
+placed cells                           61,689           62,777                              reported
+cell area                              1,039,850 um2    1,057,396 um2                       reported
+IR drop, VDD                           0.11%            0.11%                               3%
+scan chains 0 to 6                     1,120 to 1,121   1,141 to 1,142                      within one
+port registers, slices                 72.9 um, 1,888   72.9 um, 1,888                      100, 2 um
+=====================================  ===============  ==================================  ===========
 
 The ``[frozen]`` figures, against release 1.2's final database:
 
@@ -192,8 +192,62 @@ ECO with the same log lines and figures as the working build, and read::
    SIGNOFF PASS spf_motion: 30 passed; not applicable: rebuilt, levels, faults, record
    OWN CHECKS PASS (motion)
 
-Not run yet: its confirming ``make signoff`` with the recorded ``runs/signoff.csv``, and the
-``--release`` runs of both configurations.
+Commit a102ce1 adds that run's ``runs/signoff.csv``. ``make signoff`` at a102ce1 in the same build
+folder kept every stage and read ``SIGNOFF PASS spf_motion: 31 passed``, the record check included,
+with ``OWN CHECKS PASS (motion)``; ``signoff run signoff/spf_motion.toml --release`` read ``SIGNOFF
+PASS spf_motion: 31 passed``; ``make handoff VARIANT=motion`` read every view back and ``make
+lef-compare`` passed there too. Release 1.3 is commit a102ce1 (``runs/signoff.rst``).
+
+
+Wire of the change
+------------------
+
+Sign-off's ``wire_length_um`` rose from 3.582 m in release 1.2 to 3.774 m in the ECO database, 5.4%
+for 1.8% more placed cells. ``make motion-wire`` (``scripts/motion_wire.py``) compares the two
+databases net by net with their own routed lengths, which count about 1% more than sign-off's. On
+the release build (and the same, to the micron, on the working build)::
+
+   start: 62064 nets, 3616471 um
+   motion: 63118 nets, 3809596 um, +193125 um
+   nets of the start with other wires: 750, -7705 um; removed: 0
+   new nets: 1054, 200830 um
+     clock              24 nets      6012 um
+     input buffer       39 nets      6258 um
+     logic             952 nets    177823 um
+     scan data only      1 nets       666 um
+     scan enable        19 nets      4995 um
+     tie                19 nets      5076 um
+   u_motion registers: 148; output nets routed 46059 um, half-perimeter 41146 um with the scan data
+     loads and 33983 um without
+
+The growth is the new nets' own wire: the changed logic takes its inputs from the correlator's
+control registers, the normalizer, the frame queue and the CSR's read data along the 4 mm band, and
+its 952 nets average 187 um. Release 1.2's nets lost 7.7 mm in all. Four of them, each a register
+output that ran about 2 mm to the next scan flop, are where the chains were opened, since the splice
+goes where it lengthens a chain least: the long hop now ends a run of new flops instead, and
+``u_motion.write_pointer_q[1]`` drives a 1,980 um net of which 1,598 um of half-perimeter is its scan
+data load. None of these registers starts the worst path. 19 tie cells drive 5.1 mm: one tie serves
+each group of up to eight reset pins, some 1 mm apart.
+
+The worst setup path of the release run (sign-off, func, slow_1p08V_125C) runs from release 1.2's
+``u_corr.block_row_q[0]`` through the last-vector compare into a queue entry. Two single-strength
+gates of the compare drive about 70 fF of wire each, and take 2.4 ns of the path::
+
+   Startpoint: u_corr.block_row_q[0]_reg
+   Endpoint: u_motion.entry_q[3][15]_reg
+        5   95.3827    0.6066    0.7660    2.8788 ^ u_corr.block_row_q[0]_reg/Q (sg13g2_sdfrbpq_1)
+        1   34.3940    0.0726    0.3159    3.1947 ^ motion_input_4/X (sg13g2_buf_8)
+        2   35.4822    0.0614    0.0835    3.2782 v motion_gate_84/Y (sg13g2_inv_4)
+        1   70.2581    1.0724    0.8832    4.1614 ^ motion_gate_87/Y (sg13g2_o21ai_1)
+        1   68.8018    1.3327    1.5133    5.6747 v motion_gate_89/Y (sg13g2_nand4_1)
+        ...
+                       0.7360    0.0138    9.9753 v u_motion.entry_q[3][15]_reg/D (sg13g2_sdfrbpq_1)
+                                 0.5149   library setup time
+                                 0.0332   slack (MET)
+
+The ECO's repair ran on placement estimates and then on the probe's extraction with release 1.2's
+cells held; it left these two gates as they were, since the path met. Sizing them up or buffering
+their wires would widen the margin; no run has tried it.
 
 ----------------------------
 

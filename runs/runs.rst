@@ -47,4 +47,8 @@ gated, release run 5, ECO         eco      +0.159    0.00      +0.042   0       
 motion ECO run 1                  eco      -3.37     -228.1    +0.042   0         0     1,056,460     62,700  uncommitted
 motion ECO run 3                  eco      -0.82     -23.56    +0.041   0         n/a   n/a           n/a     uncommitted
 motion ECO run 6, working build   eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
+motion ECO, release 1.3 run       eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
+
+The release 1.3 run is the clean-clone ``make signoff`` of 0acc531 (``runs/signoff.rst``), confirmed
+at a102ce1; its figures equal those of run 6 in the working build.

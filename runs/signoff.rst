@@ -1,6 +1,67 @@
 Sign-off of the release build
 =============================
 
+Release 1.3
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` ran once, without a stop, in a clean
+clone of commit 0acc531 with an empty build folder, from 08:43 to 11:16 (153 minutes on 8 threads). It
+built release 1.2's database from its frozen RTL and scripts, its ECO, and the motion ECO on that
+database beside release 1.2's sign-off run, then signed off both, and read::
+
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS (eco)
+   SIGNOFF PASS spf_motion: 30 passed; not applicable: rebuilt, levels, faults, record
+   OWN CHECKS PASS (motion)
+
+``runs/signoff.csv`` from this run is committed in a102ce1, which changes nothing else that a stage
+reads. The checkout was then moved to a102ce1 and ``make signoff NUM_CORES=8 SIGNOFF_J=8`` run again
+in the same folder (14:54 to 16:04). The stamps kept every stage, the two ECOs included, and it read::
+
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OWN CHECKS PASS (eco)
+   SIGNOFF PASS spf_motion: 31 passed; not applicable: rebuilt, levels, faults
+   OWN CHECKS PASS (motion)
+
+The record check passed at both configurations (17 of 17 figures within 2% of ``runs/signoff.csv``).
+The release-bar runs ``signoff run signoff/spf.toml --release -D flow=flow -j 6 --out
+build/signoff/release_spf`` and ``signoff run signoff/spf_motion.toml --release -D flow=flow -j 6
+--out build/signoff/release_spf_motion`` on the same databases read::
+
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS spf_motion: 31 passed; not applicable: rebuilt, levels, faults
+
+In the same build folder ``make handoff VARIANT=motion NUM_CORES=2``, the one target, built every view
+of the motion database and read each back (``READ VIEWS PASSED``, 6.3 minutes in all). ``make handoff
+NUM_CORES=2`` then did the same for release 1.2's database, and ``make lef-compare`` read ``LEF
+COMPARE PASS: the motion ECO's LEF equals release 1.2's``. The two release-bar runs took 34 and 36
+minutes on 6 threads each, side by side.
+
+Release 1.2's database and paths are those of its own release (below): the worst setup path, +0.159
+ns, and the worst hold path, +0.042 ns, are the same paths with the same slack. On the motion
+database the worst setup path is new logic, the last-vector compare into a queue entry
+(``runs/motion_eco.rst``, Wire of the change), and the worst hold path is release 1.2's::
+
+   func slow_1p08V_125C setup
+   Startpoint: u_corr.block_row_q[0]_reg
+   Endpoint: u_motion.entry_q[3][15]_reg
+                                -0.2600   10.5044   clock uncertainty
+                                 0.0190   10.5234   clock reconvergence pessimism
+                                -0.5149   10.0085   library setup time
+                                          10.0085   data required time
+                                          -9.9753   data arrival time
+                                           0.0332   slack (MET)
+
+   func and shift fast_1p32V_m40C hold
+   Startpoint: u_bufs.u_cur1_port.wdata_q[59]_reg
+   Endpoint: u_bufs.u_cur1_ram.u_macro
+                                 0.0500    0.6895   clock uncertainty
+                                -0.0075    0.6820   clock reconvergence pessimism
+                                 0.3266    1.0086   library hold time
+                                           1.0086   data required time
+                                          -1.0500   data arrival time
+                                           0.0414   slack (MET)
+
 Release 1.2
 -----------
 

@@ -13,27 +13,29 @@ four SRAMs of the north row (prev0, prev1, cur0, cur1), the three of the south r
 logic between them and the TopMetal1 supply straps. The stream pins and their port registers sit in
 the empty corners east of cur1 and west of ref0 (`runs/fourth_route.rst`).
 
-## Release 1.3: revision 1 by ECO (release run passed, not yet named)
+## Release 1.3: revision 1 by ECO
 
-Release 1.2 (d9a4520) is frozen: its RTL and flow scripts stay as they are, `make` rebuilds its
-database, and changes come as ECOs. The first is revision 1, which adds the read-only `MOTION`
-register (per-frame sums of |dx| and |dy| of the block vectors) at 0x14 and sets `REVISION` to 1 in
-`CONFIG` bits 15:8 (`doc/interface.rst`, specification *Frame motion*). `eco/motion.patch` holds the
-RTL, model and bench changes, which `make motion-src` applies to a copy in `build/motion_src`;
-`eco/motion.tcl` adds the changed logic to release 1.2's final database as the flow variant `motion`;
-`signoff/spf_motion.toml` signs it off with the same locked limits, a `[frozen]` table against release
-1.2's database and the change's own targets (`runs/motion_eco.rst`).
+Release 1.3 is commit a102ce1. Release 1.2 (d9a4520) is frozen: its RTL and flow scripts stay as
+they are, `make` rebuilds its database, and changes come as ECOs. The first is revision 1, which adds
+the read-only `MOTION` register (per-frame sums of |dx| and |dy| of the block vectors) at 0x14 and
+sets `REVISION` to 1 in `CONFIG` bits 15:8 (`doc/interface.rst`, specification *Frame motion*).
+`eco/motion.patch` holds the RTL, model and bench changes, which `make motion-src` applies to a copy
+in `build/motion_src`; `eco/motion.tcl` adds the changed logic to release 1.2's final database as the
+flow variant `motion`; `signoff/spf_motion.toml` signs it off with the same locked limits, a
+`[frozen]` table against release 1.2's database and the change's own targets (`runs/motion_eco.rst`).
 
 The release run of commit 0acc531, one `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`
 without a stop from an empty build folder in a clean clone (08:43 to 11:16, 153 minutes), built
 release 1.2's database, the ECO and both configurations, and read **SIGNOFF PASS** at `spf` (29
-passed) and at `spf_motion` (30 passed), with OWN CHECKS PASS on both databases. Its figures equal
-those of the working build below, and the commit that adds its `runs/signoff.csv` is the candidate
-for release 1.3. Not run yet: the confirming `make signoff` at that commit, `--release` of both
-configurations and `make handoff VARIANT=motion` in the release build, so release 1.3 is not named.
-In the working build the motion database's views read back and its LEF equals release 1.2's.
+passed) and at `spf_motion` (30 passed), with OWN CHECKS PASS on both databases. Commit a102ce1 adds
+its `runs/signoff.csv` and records only. `make signoff NUM_CORES=8 SIGNOFF_J=8` at a102ce1 in the same
+build folder kept every stage by its stamps and read `SIGNOFF PASS spf: 30 passed` and `SIGNOFF PASS
+spf_motion: 31 passed`, the record check included, with OWN CHECKS PASS on both. `signoff run
+signoff/spf.toml --release` and `signoff run signoff/spf_motion.toml --release`, each with its own
+output folder, read SIGNOFF PASS (30 and 31 passed). `make handoff VARIANT=motion`, the one target, built the motion database's views and read each back,
+and `make lef-compare` found its LEF equal to release 1.2's from the same build (`runs/signoff.rst`).
 
-| item | limit | release 1.2 | ECO database, working build (0acc531) |
+| item | limit | release 1.2 | release 1.3, ECO database (release run of 0acc531) |
 |---|---|---|---|
 | setup, slow, sign-off | at least 0 | +0.159 ns | +0.033 ns |
 | hold, fast, sign-off | at least 0 | +0.042 ns | +0.041 ns |
@@ -116,7 +118,8 @@ Figures marked "sign-off" come from `signoff run signoff/spf.toml` in the releas
 signoff` of commit a69c690 on an empty build folder, recorded in `runs/signoff.csv` and
 `runs/signoff.rst`).
 Timing is at slow_1p08V_125C for setup and fast_1p32V_m40C for hold, with extracted parasitics and 5%
-OCV. Own-check figures come from the own checks of the same build.
+OCV. Own-check figures come from the own checks of the same build. The table gives release 1.2's database, which
+release 1.3 keeps as its base; the motion ECO's database is in the release 1.3 table above.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -159,6 +162,9 @@ Changed since release 1.2:
   reroute (`runs/motion_eco.rst`). CI applies the patch and runs the patched bench (`make
   motion-bench`).
 - `make trace-compare` now holds the patched RTL to release 1.2's, with the one named exception.
+- Records of release 1.3: `make view-compare` sets the motion database's hand-off views against
+  release 1.2's (SDC reference pins and timing arcs in `doc/integration.rst`), and `make motion-wire`
+  counts the ECO's wire by kind of net (`runs/motion_eco.rst`).
 
 Changed since release 1.1:
 
@@ -219,9 +225,6 @@ Open or not checked:
   `first_q` and bit 4 of a vector's \|dx\| in `u_motion` (`signoff/pending`, `doc/test_plan.rst`),
   and some terms of the gate enables are redundant in reachable states, so mutants there would
   survive too.
-- Release 1.3 is not named: its release run passed at both configurations (above), but its
-  confirming `make signoff`, `--release` of both configurations and the hand-off of the release build
-  have not been run.
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm. One
   of its leaves sat at 149.7 ps of clock slew in release 1.2, and the motion ECO splits it when its
   reroute pushes it over.
@@ -231,8 +234,17 @@ Open or not checked:
 - Release 1.2's ECO aligns the gated branches once, on the routed tree before its repair and reroute.
   Its probe after the reroute logs the spread but moves nothing, and its second capacitance round has
   had no driver to mend in any run, so that path has not run yet.
-- The motion ECO's setup margin is thin (+0.033 ns in the working build), on a queue entry of the new
-  logic; the router detours the new wires around the vector store.
+- The motion ECO's setup margin is thin (+0.033 ns in the release 1.3 run), on a queue entry of the
+  new logic: two single-strength gates of the last-vector compare drive about 70 fF of wire each and
+  take 2.4 ns of the path. The ECO's repair left them, since the path met (`runs/motion_eco.rst`).
+- The motion ECO opens each scan chain where that lengthens it least, which is where release 1.2's
+  chains already made long hops. Chain 4 opened on `out_tvalid`'s register output, which grew from
+  998 to 1,270 um with four antenna diodes, and `out_tvalid` and `out_tdata[22]` now reach their pins
+  up to 0.165 ns later at the slow corner. `csr_araddr`'s setup arcs grew by up to 0.886 ns, since the
+  address now decodes `MOTION`. Every arc stays inside its port budget, and the chip must take the
+  new timing models (`doc/integration.rst`, Revision 1).
+- The motion ECO's new nets carry 201 mm of wire, and sign-off's wire length rose 5.4% for 1.8% more
+  cells, because the changed logic gathers its inputs along the 4 mm band (`make motion-wire`).
 
 The block is flat, so its timing is flat: every path is timed in one netlist with the parasitics of
 the whole layout, and there is no partition whose budgets could disagree with the top.
@@ -240,8 +252,9 @@ the whole layout, and there is no partition whose budgets could disagree with th
 ## Hand-off views
 
 `make handoff` writes the views of the final (ECO) database into `build/flow/handoff/` and reads each
-one back with `scripts/read_views.sh`, which fails on a view that is missing, empty or unreadable. No
-view is committed.
+one back with `scripts/read_views.sh`, which fails on a view that is missing, empty or unreadable. `make
+handoff VARIANT=motion` does the same for the motion ECO's database (release 1.3) into
+`build/flow/handoff_motion/`. No view is committed.
 
 | view | files | contents |
 |---|---|---|
@@ -266,8 +279,9 @@ on the placed database. It took 13.6 minutes on a clean clone of commit 92d931d,
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO, runs
 `signoff run signoff/spf.toml` on the result and then every own check, while the motion ECO runs
 beside it; then `signoff run signoff/spf_motion.toml` and every own check on the motion database. It
-fails when any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the flow to GDS
-takes about an hour, the ECO about 35 minutes, the sign-off run about 20 and the own checks about 15.
+fails when any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the whole
+run took 153 minutes from an empty build folder (release 1.3's release run), and 70 minutes with every
+stage kept by its stamps (the two sign-off runs and the own checks, at a102ce1).
 
 | target | what it does |
 |---|---|
@@ -278,6 +292,8 @@ takes about an hour, the ECO about 35 minutes, the sign-off run about 20 and the
 | `make trace-compare` | every base bench test on release 1.2's RTL and on the patched RTL, every output port in every cycle |
 | `VARIANT=motion` | with the own checks, `own-checks`, `handoff` and `picture`-like targets, the motion ECO's database and the patched sources |
 | `make lef-compare` | the motion ECO's LEF against release 1.2's, after both hand-offs |
+| `make view-compare` | the motion ECO's SDC and timing models against release 1.2's, after both hand-offs |
+| `make motion-wire` | the motion ECO's routed wire against release 1.2's, by kind of new net |
 | `make gate-wires` | tap wire and clock pin slew of every clock gate |
 | `make motion-picture` | `runs/motion_eco.png`, the ECO's cells framed in red |
 | `make early` | `signoff run --early` on the placed database |
