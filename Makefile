@@ -164,7 +164,7 @@ motion-bench: $(MOTION_SRC)/applied
 # The test command of the README: function first, coverage included since the RTL freeze, then the
 # flow through global placement with its own checks and the early sign-off run on the placed database.
 # motion-bench applies the ECO patch to a copy and runs the patched bench.
-ci: model-check pin-plan-check bench motion-bench mutants coverage fourstate place check-flow early check-floorplan
+ci: model-check pin-plan-check spare-plan-check bench motion-bench mutants coverage fourstate place check-flow early check-floorplan
 
 # ECO
 # Repairs the routed database with its extracted parasitics, then the eco variant takes the final
@@ -235,13 +235,48 @@ motion-synth: $(STAMPS)/motion_synth.done
 motion-delta: $(STAMPS)/motion_delta.done
 motion-eco: $(STAMPS)/motion.done
 
+# SPARE CELLS
+# Release 1.3's final database with the motion logic's setup margin repaired and the spare clusters of
+# eco/spare_clusters.csv added, as the spare variant. The function is release 1.3's.
+SPARE_RESULTS := $(WORK)/results/ihp-sg13g2/spf/spare
+SPARE_REPORTS := $(WORK)/reports/ihp-sg13g2/spf/spare
+
+.PHONY: spare-eco spare-plan spare-plan-check
+
+spare-plan:
+	python3 scripts/spare_plan.py
+
+spare-plan-check:
+	python3 scripts/spare_plan.py --check
+
+$(eval $(call content_stamp,spare_eco,eco/spare.tcl eco/motion_probe.tcl scripts/cell_names.tcl eco/spare_clusters.csv eco/spare_cells.csv \
+  flow/pre_grt.tcl flow/rc.tcl scripts/timing_correlation.tcl,))
+
+$(STAMPS)/spare.done: $(STAMPS)/motion.done $(STAMPS)/spare_eco.sha
+	mkdir -p $(SPARE_RESULTS) $(SPARE_REPORTS) $(WORK)/logs/ihp-sg13g2/spf/spare
+	$(ORFS) FLOW_VARIANT=spare run RUN_SCRIPT=$(ROOT)/eco/spare.tcl SPARE_START=$(MOTION_RESULTS)/6_final.odb SPARE_BASE=$(ECO_RESULTS)/6_final.odb \
+	  SPARE_SPEF_SLOW=$(MOTION_RESULTS)/extracted.slow.spef SPARE_SPEF_FAST=$(MOTION_RESULTS)/extracted.fast.spef
+	$(ORFS) FLOW_VARIANT=spare do-6_report do-gds
+	cp $(RESULTS)/slices.tsv $(MOTION_RESULTS)/scan_chains.tsv $(SPARE_RESULTS)/
+	rm -f $(SPARE_REPORTS)/6_signoff_view.rpt
+	ODB=$(SPARE_RESULTS)/6_final.odb WORK_DIR=$(SPARE_RESULTS) OUT=$(SPARE_REPORTS)/6_signoff_view.tsv \
+	  PATHS=$(SPARE_REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/spare/6_signoff_view.log
+	touch $@
+
+spare-eco: $(STAMPS)/spare.done
+
 # FINAL DATABASE CHECKS
-# The checks read the eco variant, release 1.2's database, or with VARIANT=motion the motion ECO's
-# database and the patched sources.
+# The checks read the eco variant, release 1.2's database, or with VARIANT=motion or VARIANT=spare
+# that ECO's database and the patched sources.
 VARIANT ?= eco
 ifeq ($(VARIANT),motion)
 FINAL := $(MOTION_RESULTS)
 FINAL_STAMP := $(STAMPS)/motion.done
+CHECK_SOURCES := $(MOTION_SRC)
+SOURCES_STAMP := $(MOTION_SRC)/applied
+else ifeq ($(VARIANT),spare)
+FINAL := $(SPARE_RESULTS)
+FINAL_STAMP := $(STAMPS)/spare.done
 CHECK_SOURCES := $(MOTION_SRC)
 SOURCES_STAMP := $(MOTION_SRC)/applied
 else
@@ -310,10 +345,30 @@ motion-picture: $(STAMPS)/motion.done
 	MARKS=$(MOTION_RESULTS)/motion_marks.txt $(PYTHON_EXE) scripts/layout_picture.py $(MOTION_RESULTS)/6_final.gds \
 	  runs/motion_eco.png $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp 0 150 2700 800
 
+# Spare clusters, their reach and free clock and scan enable slots. eco/spare_used.txt lists the
+# spares that a later change takes.
+.PHONY: spare-check margin-report
+spare-check: $(FINAL_STAMP)
+	ODB=$(FINAL_ODB) CLUSTERS=eco/spare_clusters.csv CELLS=eco/spare_cells.csv USED=eco/spare_used.txt \
+	  openroad -exit -no_init -no_splash scripts/spare_check.tcl
+
+# Worst setup paths through the motion logic and overall, on sign-off's extraction of the database
+margin-report: $(FINAL_STAMP)
+	ODB=$(FINAL_ODB) SPEF=$(FINAL)/extracted.slow.spef openroad -exit -no_init -no_splash scripts/margin_report.tcl
+
+# The spare ECO's database, its spare clusters and repair buffers framed in red
+.PHONY: spare-picture
+spare-picture: $(STAMPS)/spare.done
+	ODB=$(SPARE_RESULTS)/6_final.odb OUT=$(SPARE_RESULTS)/spare_marks.txt PATTERNS="spare_* motion_margin_* margin_*" GROUP="^(spare_c[0-9]+)_" \
+	  openroad -exit -no_init -no_splash scripts/motion_marks.tcl
+	MARKS=$(SPARE_RESULTS)/spare_marks.txt $(PYTHON_EXE) scripts/layout_picture.py $(SPARE_RESULTS)/6_final.gds \
+	  runs/spare_cells.png $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
 # SIGN-OFF
 # The full run rebuilds the layout to GDS, runs the sign-off command, then every own check, and fails
 # when any of them fails. Each own check runs even after an earlier one failed.
-OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384
+OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384 \
+  $(if $(filter spare,$(VARIANT)),spare-check)
 
 own-checks: $(FINAL_STAMP)
 	@failed=""; \
@@ -324,8 +379,8 @@ own-checks: $(FINAL_STAMP)
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL ($(VARIANT)):$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS ($(VARIANT))"
 
-# Release 1.2's database is signed off while the motion ECO runs beside it, then the ECO's database.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# Each database is signed off while the next ECO runs beside it: release 1.2's, the motion ECO's and
+# the spare ECO's. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 signoff: $(STAMPS)/eco.done
 	@status=0; \
 	mkdir -p $(WORK)/logs; \
@@ -334,15 +389,20 @@ signoff: $(STAMPS)/eco.done
 	$(MAKE) --no-print-directory own-checks VARIANT=eco || status=1; \
 	wait $$motion || { status=1; echo "motion ECO failed, see $(WORK)/logs/motion_eco.log"; }; \
 	tail -5 $(WORK)/logs/motion_eco.log; \
+	$(MAKE) --no-print-directory spare-eco > $(WORK)/logs/spare_eco.log 2>&1 & spare=$$!; \
 	signoff run signoff/spf_motion.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks VARIANT=motion || status=1; \
+	wait $$spare || { status=1; echo "spare ECO failed, see $(WORK)/logs/spare_eco.log"; }; \
+	tail -5 $(WORK)/logs/spare_eco.log; \
+	signoff run signoff/spf_spare.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks VARIANT=spare || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, LEF with antenna data, Liberty of both modes at both corners, netlists, SPEF, SDC of both modes
 # and the slice script, from the final database into the build folder. The hand-off is done once every
-# view reads back. VARIANT=motion hands off the motion ECO's database into handoff_motion.
-HANDOFF = $(WORK)/handoff$(if $(filter motion,$(VARIANT)),_motion)
+# view reads back. VARIANT=motion or VARIANT=spare hands off that ECO's database into handoff_VARIANT.
+HANDOFF = $(WORK)/handoff$(if $(filter-out eco,$(VARIANT)),_$(VARIANT))
 HANDOFF_RUN = ODB=$(FINAL_ODB) OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 	openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 
@@ -367,21 +427,28 @@ handoff-views:
 read-views:
 	scripts/read_views.sh $(HANDOFF)
 
-# The motion ECO's LEF must equal release 1.2's, so that the chip team keeps its abstract.
+# Each ECO's LEF must equal release 1.2's, so that the chip team keeps its abstract.
+LEF_VARIANTS ?= motion spare
 .PHONY: lef-compare
 lef-compare:
-	@for lef in $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef; do \
-	  [ -s $$lef ] || { echo "LEF COMPARE FAIL: no $$lef (make handoff, make handoff VARIANT=motion)"; exit 1; }; \
-	done; \
-	if cmp -s $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef; then \
-	  echo "LEF COMPARE PASS: the motion ECO's LEF equals release 1.2's"; \
-	else \
-	  diff $(WORK)/handoff/spf.lef $(WORK)/handoff_motion/spf.lef | head -20; \
-	  echo "LEF COMPARE FAIL: the LEFs differ"; exit 1; \
-	fi
+	@for variant in $(LEF_VARIANTS); do \
+	  lef=$(WORK)/handoff_$$variant/spf.lef; \
+	  for file in $(WORK)/handoff/spf.lef $$lef; do \
+	    [ -s $$file ] || { echo "LEF COMPARE FAIL: no $$file (make handoff, make handoff VARIANT=$$variant)"; exit 1; }; \
+	  done; \
+	  if cmp -s $(WORK)/handoff/spf.lef $$lef; then \
+	    echo "LEF COMPARE PASS: the $$variant ECO's LEF equals release 1.2's"; \
+	  else \
+	    diff $(WORK)/handoff/spf.lef $$lef | head -20; \
+	    echo "LEF COMPARE FAIL: the $$variant ECO's LEF differs from release 1.2's"; exit 1; \
+	  fi; \
+	done
 
-# The motion ECO's hand-off views against release 1.2's: LEF, slice script, SDC lines, and the largest
-# change of each timing model's arcs by port (doc/integration.rst, Revision 1).
+# One set of hand-off views against another, release 1.2's against the motion ECO's unless VIEW_BASE
+# and VIEW_NEW say otherwise: LEF, slice script, SDC lines, and the largest change of each timing
+# model's arcs by port (doc/integration.rst).
 .PHONY: view-compare
+VIEW_BASE ?= handoff
+VIEW_NEW ?= handoff_motion
 view-compare:
-	$(PYTHON_EXE) scripts/view_compare.py $(WORK)/handoff $(WORK)/handoff_motion
+	$(PYTHON_EXE) scripts/view_compare.py $(WORK)/$(VIEW_BASE) $(WORK)/$(VIEW_NEW)

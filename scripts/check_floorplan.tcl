@@ -409,12 +409,28 @@ proc driver_of {net} {
   return {}
 }
 
+# Spare flops are left out, because their clock pins are tied low until a change takes one and they
+# sit on no chain.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]
+}
+
 set plain 0
 set loose 0
+set spares 0
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_df* $master]} {
+  if {[idle_spare $inst]} {
+    incr spares
+  } elseif {[string match sg13g2_df* $master]} {
     incr plain
   } elseif {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
@@ -426,7 +442,7 @@ foreach inst [$block getInsts] {
 if {$plain || $loose} {
   fail "$plain flops without scan and $loose scan flops off scan_en"
 } else {
-  pass "every flop is a scan flop on scan_en"
+  pass "every flop is a scan flop on scan_en, $spares spare flops with clock pins tied low left out"
 }
 
 array set scan_source {}

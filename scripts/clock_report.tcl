@@ -130,6 +130,20 @@ if {$block eq "NULL"} {
   exit 2
 }
 
+# SPARE FLOPS
+# Spare flops are left out, because their clock pins are tied low until a change takes one and they
+# sit on no chain.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]
+}
+
 # LIBERTY
 set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 set masters {}
@@ -157,7 +171,7 @@ if {[info exists ::env(SELFTEST)] && $::env(SELFTEST) eq "2"} {
   set crowded ""
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [idle_spare $inst]} continue
     set pin [$inst findITerm CLK]
     if {[$pin getNet] eq "NULL"} continue
     if {$crowded eq ""} {
@@ -178,7 +192,7 @@ if {[info exists ::env(SELFTEST)] && $::env(SELFTEST) eq "2"} {
       $moved disconnect
       $moved connect $port_net
       puts "SELFTEST [$inst getName]/A_CLK moved to the clk port"
-    } elseif {[string match sg13g2_sdf* [$master getName]] && ![info exists opened]} {
+    } elseif {[string match sg13g2_sdf* [$master getName]] && ![idle_spare $inst] && ![info exists opened]} {
       set opened [$inst findITerm CLK]
       $opened disconnect
       puts "SELFTEST [$inst getName]/CLK disconnected"
@@ -425,8 +439,13 @@ set arrivals [dict create]
 set register_arrival [dict create]
 set sram_pins {}
 set unclocked {}
+set spares 0
 foreach pin [sta::all_registers -clock_pins] {
   set instance [$pin instance]
+  if {[idle_spare [sta::sta_to_db_inst $instance]]} {
+    incr spares
+    continue
+  }
   set vertex [lindex [$pin vertices] 0]
   if {[[$instance cell] name] in $macros} {
     if {[$pin port_name] eq "A_CLK"} {
@@ -449,6 +468,9 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register clock pins have no clock: [lrange $unclocked 0 4]"
+}
+if {$spares} {
+  puts "$spares spare flops with clock pins tied low left out"
 }
 
 # INSERTION DELAY AND SKEW

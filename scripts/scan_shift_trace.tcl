@@ -203,11 +203,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $listing
 
 # COVERAGE
+# Spare flops are left out, because their clock pins are tied low until a change takes one and they
+# sit on no chain.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]
+}
+
 set unchained {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[kind $inst] in {flop scan_flop latch sequential} && ![dict exists $on_chain [$inst getName]]} {
+  if {[kind $inst] ni {flop scan_flop latch sequential} || [dict exists $on_chain [$inst getName]]} continue
+  if {[idle_spare $inst]} {
+    incr spares
+  } else {
     lappend unchained "[$inst getName] ([[$inst getMaster] getName])"
   }
+}
+if {$spares} {
+  puts "$spares spare flops with clock pins tied low left out"
 }
 foreach name [lrange $unchained 0 9] {
   fail "$name is on no chain"

@@ -187,6 +187,69 @@ if inputs "$name" "$results/6_final.odb"; then
     scripts/scan_shift.sh --break 3 "$results/6_final.odb"
 fi
 
+# SPARE CHECK
+# Release 1.3's database has no clusters. The spare variant's database is broken in memory, one fault
+# a case.
+spare_check=(env CLUSTERS=eco/spare_clusters.csv CELLS=eco/spare_cells.csv USED=eco/spare_used.txt
+  openroad -exit -no_init -no_splash scripts/spare_check.tcl)
+spare_inputs="eco/spare_clusters.csv eco/spare_cells.csv eco/spare_used.txt"
+motion_odb=$flow/results/ihp-sg13g2/spf/motion/6_final.odb
+spare_odb=$flow/results/ihp-sg13g2/spf/spare/6_final.odb
+
+name="spare_check.tcl on release 1.3's database"
+if inputs "$name" "$motion_odb" $spare_inputs; then
+  ODB=$motion_odb expect "$name" 300 "$work/spare_release.log" \
+    '^FAIL spare_c00 \(band\) is missing from the database
+^FAIL no cluster in the database is within reach of the registers
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
+name="spare_check.tcl SELFTEST=load"
+if inputs "$name" "$spare_odb" $spare_inputs; then
+  ODB=$spare_odb SELFTEST=load expect "$name" 300 "$work/spare_load.log" \
+    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0/[A-Z]+ drives
+^FAIL spare_c[0-9]+_[a-z0-9]+_0 is unused, but its [A-Z]+ drives 1 pins
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
+name="spare_check.tcl SELFTEST=untied"
+if inputs "$name" "$spare_odb" $spare_inputs; then
+  ODB=$spare_odb SELFTEST=untied expect "$name" 300 "$work/spare_untied.log" \
+    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0/[A-Z0-9_]+ disconnected
+^FAIL spare_c[0-9]+_[a-z0-9]+_0/[A-Z0-9_]+ is not connected
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
+name="spare_check.tcl SELFTEST=tie"
+if inputs "$name" "$spare_odb" $spare_inputs; then
+  ODB=$spare_odb SELFTEST=tie expect "$name" 300 "$work/spare_tie.log" \
+    '^SELFTEST [0-9]+ loads moved from spare_c[0-9]+_tie_net_1
+^FAIL spare_c[0-9]+_tie_0 drives [0-9]+ pins on .*, above 8
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
+name="spare_check.tcl SELFTEST=touch"
+if inputs "$name" "$spare_odb" $spare_inputs; then
+  ODB=$spare_odb SELFTEST=touch expect "$name" 300 "$work/spare_touch.log" \
+    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0 no longer dont_touch
+^FAIL spare_c[0-9]+_[a-z0-9]+_0 is not dont_touch
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
+name="spare_check.tcl SELFTEST=cluster"
+if inputs "$name" "$spare_odb" $spare_inputs; then
+  ODB=$spare_odb SELFTEST=cluster expect "$name" 300 "$work/spare_cluster.log" \
+    '^SELFTEST spare_c[0-9]+: [0-9]+ cells and [0-9]+ tie nets deleted
+^FAIL spare_c[0-9]+ \([a-z]+\) is missing from the database
+^SPARE CHECK FAIL: [0-9]+ faults' \
+    "${spare_check[@]}"
+fi
+
 # FLOW LOG CHECK
 # The logs of synthesis to placement are copied, as they stand when the check runs after placement.
 # One copy gets a made-up constraint warning in its floorplan log, the other is read with an SDC

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Hand-off views of the motion ECO against release 1.2's, for the integration notes.
+"""One set of hand-off views against another, for the integration notes.
 
-Usage: view_compare.py BASE_DIR MOTION_DIR (the two hand-off folders, `make view-compare`).
+Usage: view_compare.py BASE_DIR NEW_DIR (the two hand-off folders, `make view-compare`).
 For each of the four timing models it gives, by port and arc, the largest change of any bit and
-table entry (motion minus base, ns), and it lists the lines of the two SDC files that differ and
+table entry (new minus base, ns), and it lists the lines of the two SDC files that differ and
 whether the LEF and the slice script are equal. It fails when a view is missing, when a model has an
 arc or a table axis that the other lacks, or when a values line cannot be read.
 """
@@ -126,7 +126,7 @@ def main():
             for old, new in zip(values, other):
                 entry[0] = min(entry[0], new - old)
                 entry[1] = max(entry[1], new - old)
-        print(f"{name}: largest change by port and arc, motion minus release 1.2, ns")
+        print(f"{name}: largest change by port and arc, {os.path.basename(os.path.normpath(motion_dir))} minus {os.path.basename(os.path.normpath(base_dir))}, ns")
         for (port, related, arc), (low, high) in sorted(largest.items(),
                                                         key=lambda item: -max(-item[1][0], item[1][1])):
             if max(-low, high) >= 0.0005:

@@ -1,0 +1,1 @@
+# Spares that a change has taken, one instance name a line. None is used yet.
