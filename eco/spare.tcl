@@ -183,25 +183,14 @@ proc cell_masters {} {
   return $masters
 }
 
-# Holds every cell of the start but the motion logic's where free is "motion", and every net of the
-# start but those that the motion logic drives unless nets is "open"
-proc hold_start {free nets} {
+# Holds every cell of the start but the motion logic's
+proc hold_start {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![info exists ::placed($name)]} continue
-    if {$free eq "motion" && [dict exists $::motion_cells $name]} continue
+    if {![info exists ::placed($name)] || [dict exists $::motion_cells [string map {\\ {}} $name]]} continue
     $inst setDoNotTouch 1
     lappend held $inst
-  }
-  if {$nets ne "open"} {
-    foreach net [[ord::get_db_block] getNets] {
-      if {![info exists ::pins([$net getName])] || [$net getSigType] in {POWER GROUND}} continue
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [dict exists $::motion_cells [[$driver getInst] getName]]} continue
-      $net setDoNotTouch 1
-      lappend held $net
-    }
   }
   return $held
 }
@@ -525,7 +514,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $motion_worst < $margin_target || $el
   set round_added [buffer_stages [slow_stages [paths_below $margin_target motion] motion] motion_margin]
   lappend round_added {*}[buffer_stages [slow_stages [paths_below 0.0 all] base] margin]
   set before [cell_masters]
-  set held [hold_start motion open]
+  set held [hold_start]
   if {$electrical} {
     repair_design -cap_margin 10 -slew_margin 10
   }
