@@ -343,3 +343,38 @@ capacitance from 136 to 163 fF at the same length. The other stream arcs move wi
 latency, which the new leaves raise at the slow corner by 29 ps at ``out_tvalid``'s register and 24 ps
 at ``out_tdata[22]``'s. Every arc is inside the
 port budgets that sign-off holds it to.
+
+Release 1.4
+-----------
+
+The spare ECO (``runs/spare_cells.rst``) adds 38 clusters of spare cells and 15 buffers to release
+1.3's layout and changes no function. Pins, pin shapes, straps and obstructions stay, and ``make
+lef-compare`` finds the ``spf.lef`` of ``make handoff VARIANT=spare`` equal to release 1.2's, so the
+chip keeps its abstract. The slice script is unchanged.
+Software sees no difference, and ``CONFIG`` still reads revision 1.
+
+The chip team must take again the GDS, both netlists, both SPEF files, both SDC files and the four
+timing models, all of which the base layers change. ``make view-compare VIEW_BASE=handoff_motion
+VIEW_NEW=handoff_spare``, with both hand-offs made in the working build of the spare ECO, found:
+
+* LEF and slice script equal.
+* Each SDC file differs in one line: the ``clk`` port budgets count from
+  ``u_outp.u_warp.u_field.upper_dy_q[2]_reg/CLK`` in place of ``upper_dx_q[4]_reg/CLK``, the register
+  nearest the clock's mean arrival. Every budget is equal.
+* The timing models' arcs changed by at most the figures below, release 1.4 minus release 1.3. Every
+  other arc moved by 3 ps or less at the slow corner and 1 ps or less at the fast one.
+
+=========================================  ========  ========
+arc                                        slow, ns  fast, ns
+=========================================  ========  ========
+``csr_araddr`` hold to ``axil_clk``        -0.015    -0.005
+``csr_wdata`` setup to ``axil_clk``        +0.011    +0.003
+``csr_araddr`` setup to ``axil_clk``       +0.008    +0.003
+``out_tdata`` clock-to-output              -0.004    -0.001
+``rst_n`` setup to ``clk``, shift models   +0.046    -0.032 to +0.007
+``rst_n`` setup to ``axil_clk``, shift     +0.017    +0.005
+=========================================  ========  ========
+
+A later change of function is made in metal on the spare cells (specification, *Spare cells*). Such a
+change keeps the base layers and the LEF, and the chip team takes the metal layers of the GDS with
+the other views again.

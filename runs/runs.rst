@@ -48,7 +48,11 @@ motion ECO run 1                  eco      -3.37     -228.1    +0.042   0       
 motion ECO run 3                  eco      -0.82     -23.56    +0.041   0         n/a   n/a           n/a     uncommitted
 motion ECO run 6, working build   eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
 motion ECO, release 1.3 run       eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
+spare ECO, working build          eco      +0.143    0.00      +0.043   0         0     1,070,852     63,742  ed2d8a2
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 
 The release 1.3 run is the clean-clone ``make signoff`` of 0acc531 (``runs/signoff.rst``), confirmed
 at a102ce1; its figures equal those of run 6 in the working build.
+
+The spare ECO row is the working build's database at ed2d8a2 (``runs/spare_cells.rst``), which no
+release run has built yet.

@@ -74,6 +74,18 @@ if inputs "$name" flow/pin_plan.csv doc/pin_table.rst; then
   fi
 fi
 
+name="spare_plan.py --check on a plan with one cluster moved"
+if inputs "$name" eco/spare_clusters.csv eco/spare_cells.csv; then
+  sed 's/^spare_c05,band,[0-9.]*/spare_c05,band,1460.00/' eco/spare_clusters.csv > "$work/spare_clusters.csv"
+  if cmp -s eco/spare_clusters.csv "$work/spare_clusters.csv"; then
+    miss "$name" "can't run, spare_c05 not found in eco/spare_clusters.csv"
+  else
+    expect "$name" 60 "$work/spare_plan.log" \
+      '^FAIL .*spare_clusters.csv differs from what scripts/spare_plan.py writes' \
+      python3 scripts/spare_plan.py --check --clusters "$work/spare_clusters.csv"
+  fi
+fi
+
 # FLOORPLAN CHECK
 # The floorplan database has neither scan chains nor placed slices.
 name="check_floorplan.tcl on 2_floorplan.odb"
