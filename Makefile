@@ -46,12 +46,14 @@ gds: $(STAMPS)/gds.done
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its stage's inputs changes, so a stage reruns on a
-# change of content and never on a file's date alone.
+# change of content and never on a file's date alone. Each make writes its own temporary file, since
+# the sign-off target runs an ECO beside the checks of the database before it and both hash the
+# same stamps.
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.new; \
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm -f $$@.new.$$$$$$$$; else mv -f $$@.new.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) RTL_FILES=$(RTL_FILES)))
@@ -202,8 +204,8 @@ $(eval $(call content_stamp,motion_eco,eco/motion.tcl eco/motion_probe.tcl eco/m
 
 # The patched RTL's own stamp, so that a change of the patch's bench alone leaves the layout be
 $(STAMPS)/motion_rtl.sha: $(MOTION_SRC)/applied FORCE
-	@sha256sum $(MOTION_SRC)/rtl/*.sv | sed 's| $(MOTION_SRC)/| |' | sha256sum > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(MOTION_SRC)/rtl/*.sv | sed 's| $(MOTION_SRC)/| |' | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 $(STAMPS)/motion_synth.done: $(STAMPS)/motion_rtl.sha $(STAMPS)/synth.sha
 	$(ORFS) FLOW_VARIANT=motion RTL_FILES="$(abspath $(MOTION_RTL))" do-yosys-canonicalize do-yosys do-1_synth
