@@ -197,6 +197,13 @@ The layout, with each cluster and each stage buffer framed in red (``make spare-
 
 .. image:: spare_cells.png
 
+The order of ``make signoff`` with the third configuration, each ECO running beside the checks of
+the database before it, was run in the working build at 3ef26de with every stage kept by its stamps
+and ``SIGNOFF_ARGS="--only lock --out build/signoff/orchestration"``: it read ``OWN CHECKS PASS`` on
+the eco, motion and spare databases and exited 0. An earlier own-check run beside a hand-off had
+failed at once, when the two makes removed each other's temporary stamp file, which each make now
+names for itself.
+
 Not run
 -------
 

@@ -83,7 +83,7 @@ failed only `record`, which needs the release run's row in `runs/signoff.csv`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the pin plan and spare plan checks, the bench through
 `signoff run signoff/spf.toml --only lock,design,bench`, the patched bench of the motion ECO, the mutants, the coverage, the four-state
 check, the flow through global placement with its log and floorplan checks, and `signoff run --early`
-on the placed database. It took 13.0 minutes on a clean clone of commit a809181 with an empty HOME.
+on the placed database. It took 13.5 minutes on a clean clone of commit 3ef26de with an empty HOME.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO, runs
 `signoff run signoff/spf.toml` on the result and then every own check, while the motion ECO runs
