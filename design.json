@@ -26,6 +26,7 @@
     "rtl/spf_out.sv",
     "rtl/spf_outp_seq.sv",
     "rtl/spf_output_path.sv",
+    "rtl/spf_motion.sv",
     "rtl/spf.sv"
   ],
   "inc": [],

@@ -725,6 +725,7 @@ def write_case(folder, session, result):
                 dx, dy, score_class = (int(value) for value in field[by, bx])
                 words.append(f"{score_class << 10 | (dy & 31) << 5 | (dx & 31):04x}")
     write_lines(folder / "field.hex", words)
+    write_lines(folder / "motion.hex", [f"{frame['motion']:08x}" for frame in result["frames"]])
 
     # Second table and the output under it, for the bench's table writes during blending
     if "table_b" in session:

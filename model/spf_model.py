@@ -203,6 +203,11 @@ def track(cur, ref, rows, lanes=DEFAULT_LANES):
     return field
 
 
+def frame_motion(field):
+    """MOTION of a frame, the sum of |dy| in bits 27:16 and of |dx| in bits 11:0."""
+    return int(np.abs(field[..., 1]).sum()) << 16 | int(np.abs(field[..., 0]).sum())
+
+
 # VECTOR FIELD
 
 def field_quarter(field, rows):
@@ -365,7 +370,8 @@ def run_streams(cur_beats, ref_beats, prev_beats, settings, table, lanes=DEFAULT
 
         out_beats.append(frame_to_beats(out_frame))
         frames.append({"number": number, "rows": rows, "start": start, "track_en": track_en,
-                       "blend_en": blend_en, "field": field, "cur": cur_frame, "out": out_frame})
+                       "blend_en": blend_en, "field": field, "motion": frame_motion(field), "cur": cur_frame,
+                       "out": out_frame})
 
     if cur.remaining():
         raise StreamStall(f"cur stream has {cur.remaining()} beats beyond its last frame")

@@ -63,8 +63,8 @@ module spf #(
   import spf_pkg::*;
 
   // RESETS
-  // The clk domain's reset has one retimed copy for each stream input, the SRAM ports, the tracker, the
-  // output side and the frame queue with the status.
+  // The clk domain's reset has one retimed copy for each stream input, the SRAM ports, the tracker and the
+  // output side, and one that the frame queue, the status and the frame motion share.
   logic [6:0] resets;
   logic [2:0] input_reset;
   logic       bufs_reset;
@@ -112,6 +112,8 @@ module spf #(
   logic [5:0]   stream_error;
   logic [15:0]  frame_count;
   logic         frame_done;
+  logic         status_gclk;
+  logic [23:0]  motion;
 
   spf_csr #(
     .LANES (LANES)
@@ -139,6 +141,7 @@ module spf #(
     .rready       (csr_rready),
     .status       (status),
     .frame_count  (frame_count),
+    .motion       (motion),
     .status_clear (status_clear),
     .track_en     (track_en),
     .blend_en     (blend_en),
@@ -154,7 +157,8 @@ module spf #(
     .clear       (status_clear),
     .frame_done  (frame_done),
     .status      (status),
-    .frame_count (frame_count)
+    .frame_count (frame_count),
+    .gclk        (status_gclk)
   );
 
   // FRAME QUEUE
@@ -296,6 +300,8 @@ module spf #(
   logic [4:0]  vs_wr_dx;
   logic [4:0]  vs_wr_dy;
   logic [2:0]  vs_wr_class;
+  logic        vs_wr_last;
+  logic        vs_write_clk;
   logic [11:0] vs_rows_done;
   logic [11:0] vs_rows_freed;
 
@@ -328,6 +334,7 @@ module spf #(
     .vs_wr_dx      (vs_wr_dx),
     .vs_wr_dy      (vs_wr_dy),
     .vs_wr_class   (vs_wr_class),
+    .vs_wr_last    (vs_wr_last),
     .vs_rows_done  (vs_rows_done),
     .vs_rows_freed (vs_rows_freed)
   );
@@ -351,6 +358,7 @@ module spf #(
     .vs_wr_dx       (vs_wr_dx),
     .vs_wr_dy       (vs_wr_dy),
     .vs_wr_class    (vs_wr_class),
+    .vs_write_clk   (vs_write_clk),
     .vs_rows_done   (vs_rows_done),
     .vs_rows_freed  (vs_rows_freed),
     .cur_rd_valid   (outp_cur_rd_valid),
@@ -370,6 +378,20 @@ module spf #(
     .out_tready     (out_tready),
     .out_tlast      (out_tlast),
     .out_tuser      (out_tuser)
+  );
+
+  // FRAME MOTION
+  spf_motion u_motion (
+    .clk         (clk),
+    .write_clk   (vs_write_clk),
+    .status_clk  (status_gclk),
+    .reset       (reset),
+    .write_valid (vs_wr_valid),
+    .write_last  (vs_wr_last),
+    .write_dx    (vs_wr_dx),
+    .write_dy    (vs_wr_dy),
+    .frame_done  (frame_done),
+    .motion      (motion)
   );
 
 endmodule

@@ -28,6 +28,7 @@ module spf_correlator import spf_pkg::*; #(
   output logic [4:0]  vs_wr_dx,
   output logic [4:0]  vs_wr_dy,
   output logic [2:0]  vs_wr_class,
+  output logic        vs_wr_last,    // column 15 of the frame's last block row
   output logic [11:0] vs_rows_done,
   input  logic [11:0] vs_rows_freed
 );
@@ -473,6 +474,7 @@ module spf_correlator import spf_pkg::*; #(
   assign vs_wr_dx = norm_wr_dx;
   assign vs_wr_dy = norm_wr_dy;
   assign vs_wr_class = norm_wr_class;
+  assign vs_wr_last = vs_wr_valid && vs_wr_col == 4'd15 && (skip_q ? last_block_row : job_bottom_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -25,6 +25,7 @@ module spf_csr #(
   input  logic         rready,
   input  logic [5:0]   status,
   input  logic [15:0]  frame_count,
+  input  logic [23:0]  motion,      // {sum of |dy|, sum of |dx|}
   output logic [5:0]   status_clear,
   output logic         track_en,
   output logic         blend_en,
@@ -37,6 +38,8 @@ module spf_csr #(
   localparam logic [5:0] STATUS      = 6'h02;
   localparam logic [5:0] FRAME_COUNT = 6'h03;
   localparam logic [5:0] CONFIG      = 6'h04;
+  localparam logic [5:0] MOTION      = 6'h05;
+  localparam logic [7:0] REVISION    = 8'd1;
 
   // WRITE HANDSHAKE
   logic        awready_q;
@@ -221,7 +224,8 @@ module spf_csr #(
       FRAME_ROWS:  read_value = {23'd0, frame_rows_q};
       STATUS:      read_value = {26'd0, status};
       FRAME_COUNT: read_value = {16'd0, frame_count};
-      CONFIG:      read_value = {27'd0, 5'(LANES)};
+      CONFIG:      read_value = {16'd0, REVISION, 3'd0, 5'(LANES)};
+      MOTION:      read_value = {4'd0, motion[23:12], 4'd0, motion[11:0]};
       default:     read_value = (read_index[5:4] == 2'b01) ? table_word : 32'd0;
     endcase
   end

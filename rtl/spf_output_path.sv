@@ -23,6 +23,7 @@ module spf_output_path import spf_pkg::*; (
   input  logic [4:0]   vs_wr_dx,
   input  logic [4:0]   vs_wr_dy,
   input  logic [2:0]   vs_wr_class,
+  output logic         vs_write_clk,
   input  logic [11:0]  vs_rows_done,
   output logic [11:0]  vs_rows_freed,
 
@@ -143,6 +144,7 @@ module spf_output_path import spf_pkg::*; (
     .write_dx     (vs_wr_dx),
     .write_dy     (vs_wr_dy),
     .write_class  (vs_wr_class),
+    .write_clk    (vs_write_clk),
     .upper_slot   (pixel_upper_slot),
     .lower_slot   (pixel_lower_slot),
     .column       (pixel_column),

@@ -7,7 +7,8 @@ module spf_status (
   input  logic [5:0]  clear,               // one axil_clk cycle per write-one-to-clear
   input  logic        frame_done,
   output logic [5:0]  status,
-  output logic [15:0] frame_count
+  output logic [15:0] frame_count,
+  output logic        gclk                 // gated clock of the flags and the counter
 );
 
   logic [5:0]  sticky_q;
@@ -15,7 +16,6 @@ module spf_status (
   logic [5:0]  clear_edge;
   logic [15:0] count_q;
   logic        gate_enable;
-  logic        gclk;
 
   // CLOCK GATE
   assign gate_enable = reset | frame_done | (|error) | (|clear);

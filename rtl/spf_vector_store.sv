@@ -10,6 +10,7 @@ module spf_vector_store (
   input  logic [4:0] write_dx,
   input  logic [4:0] write_dy,
   input  logic [2:0] write_class,
+  output logic       write_clk,     // gated, runs on writes only
 
   // COLUMN READS FOR THE FIELD
   input  logic [1:0] upper_slot,
@@ -26,7 +27,6 @@ module spf_vector_store (
 
   logic [9:0] vector_q [3][16];
   logic [2:0] class_q  [3][16];
-  logic       write_clk;
 
   // ENTRIES
   spf_clock_gate u_gate_write (

@@ -137,6 +137,23 @@ def test_field():
     check("qx(31, 0)", int(qx[0, 31]), 0)
 
 
+# FRAME MOTION
+
+def test_motion():
+    field = model.zero_field(32)
+    field[1, 4, :2] = (3, -5)
+    field[0, 9, :2] = (-2, 1)
+    check("motion", model.frame_motion(field), 6 << 16 | 5)
+
+    # The largest sums, 384 blocks at 21 lanes, must fit their 12 bits.
+    field = model.zero_field(384)
+    field[..., 0] = -10
+    field[..., 1] = -8
+    value = model.frame_motion(field)
+    check("motion of the largest field", value, 3072 << 16 | 3840)
+    check("motion bits outside the sums", value & ~0x0FFF0FFF, 0)
+
+
 # WARP AND BLEND
 
 def test_warp_blend():
@@ -202,7 +219,7 @@ def main():
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="case folder to compare")
     arguments = parser.parse_args()
 
-    for test in (test_lg, test_score, test_peak, test_track, test_field, test_warp_blend, test_rows):
+    for test in (test_lg, test_score, test_peak, test_track, test_field, test_motion, test_warp_blend, test_rows):
         test()
     test_cases(pathlib.Path(arguments.cases))
 

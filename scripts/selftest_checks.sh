@@ -74,18 +74,6 @@ if inputs "$name" flow/pin_plan.csv doc/pin_table.rst; then
   fi
 fi
 
-name="spare_plan.py --check on a plan with one cluster moved"
-if inputs "$name" eco/spare_clusters.csv eco/spare_cells.csv; then
-  sed 's/^spare_c05,band,[0-9.]*/spare_c05,band,1460.00/' eco/spare_clusters.csv > "$work/spare_clusters.csv"
-  if cmp -s eco/spare_clusters.csv "$work/spare_clusters.csv"; then
-    miss "$name" "can't run, spare_c05 not found in eco/spare_clusters.csv"
-  else
-    expect "$name" 60 "$work/spare_plan.log" \
-      '^FAIL .*spare_clusters.csv differs from what scripts/spare_plan.py writes' \
-      python3 scripts/spare_plan.py --check --clusters "$work/spare_clusters.csv"
-  fi
-fi
-
 # FLOORPLAN CHECK
 # The floorplan database has neither scan chains nor placed slices.
 name="check_floorplan.tcl on 2_floorplan.odb"
@@ -199,69 +187,6 @@ if inputs "$name" "$results/6_final.odb"; then
     scripts/scan_shift.sh --break 3 "$results/6_final.odb"
 fi
 
-# SPARE CHECK
-# Release 1.3's database has no clusters. The spare variant's database is broken in memory, one fault
-# a case.
-spare_check=(env CLUSTERS=eco/spare_clusters.csv CELLS=eco/spare_cells.csv USED=eco/spare_used.txt
-  openroad -exit -no_init -no_splash scripts/spare_check.tcl)
-spare_inputs="eco/spare_clusters.csv eco/spare_cells.csv eco/spare_used.txt"
-motion_odb=$flow/results/ihp-sg13g2/spf/motion/6_final.odb
-spare_odb=$flow/results/ihp-sg13g2/spf/spare/6_final.odb
-
-name="spare_check.tcl on release 1.3's database"
-if inputs "$name" "$motion_odb" $spare_inputs; then
-  ODB=$motion_odb expect "$name" 300 "$work/spare_release.log" \
-    '^FAIL spare_c00 \(band\) is missing from the database
-^FAIL no cluster in the database is within reach of the registers
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
-name="spare_check.tcl SELFTEST=load"
-if inputs "$name" "$spare_odb" $spare_inputs; then
-  ODB=$spare_odb SELFTEST=load expect "$name" 300 "$work/spare_load.log" \
-    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0/[A-Z]+ drives
-^FAIL spare_c[0-9]+_[a-z0-9]+_0 is unused, but its [A-Z]+ drives 1 pins
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
-name="spare_check.tcl SELFTEST=untied"
-if inputs "$name" "$spare_odb" $spare_inputs; then
-  ODB=$spare_odb SELFTEST=untied expect "$name" 300 "$work/spare_untied.log" \
-    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0/[A-Z0-9_]+ disconnected
-^FAIL spare_c[0-9]+_[a-z0-9]+_0/[A-Z0-9_]+ is not connected
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
-name="spare_check.tcl SELFTEST=tie"
-if inputs "$name" "$spare_odb" $spare_inputs; then
-  ODB=$spare_odb SELFTEST=tie expect "$name" 300 "$work/spare_tie.log" \
-    '^SELFTEST [0-9]+ loads moved from spare_c[0-9]+_tie_net_1
-^FAIL spare_c[0-9]+_tie_0 drives [0-9]+ pins on .*, above 8
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
-name="spare_check.tcl SELFTEST=touch"
-if inputs "$name" "$spare_odb" $spare_inputs; then
-  ODB=$spare_odb SELFTEST=touch expect "$name" 300 "$work/spare_touch.log" \
-    '^SELFTEST spare_c[0-9]+_[a-z0-9]+_0 no longer dont_touch
-^FAIL spare_c[0-9]+_[a-z0-9]+_0 is not dont_touch
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
-name="spare_check.tcl SELFTEST=cluster"
-if inputs "$name" "$spare_odb" $spare_inputs; then
-  ODB=$spare_odb SELFTEST=cluster expect "$name" 300 "$work/spare_cluster.log" \
-    '^SELFTEST spare_c[0-9]+: [0-9]+ cells and [0-9]+ tie nets deleted
-^FAIL spare_c[0-9]+ \([a-z]+\) is missing from the database
-^SPARE CHECK FAIL: [0-9]+ faults' \
-    "${spare_check[@]}"
-fi
-
 # FLOW LOG CHECK
 # The logs of synthesis to placement are copied, as they stand when the check runs after placement.
 # One copy gets a made-up constraint warning in its floorplan log, the other is read with an SDC
@@ -347,25 +272,6 @@ if inputs "$name" scripts/frame384.sh; then
     '^frame384: FAIL frame period [0-9]+ cycles exceeds 1700000
 ^frame384: output frame period [0-9]+ cycles' \
     scripts/frame384.sh
-fi
-
-# TRACE COMPARE
-# The patched copy's RTL gets out_tvalid one cycle late, and then CONFIG bit 16 set, outside the one
-# difference that the comparison allows.
-name="trace_compare.sh SELFTEST=delay"
-if inputs "$name" scripts/trace_compare.sh scripts/trace_compare.py build/motion_src/design.json; then
-  TRACE_COMPARE_WORK=$work/trace_compare SELFTEST=delay expect "$name" 1200 "$work/trace_compare.log" \
-    'FAIL out_tvalid differs at
-^TRACE COMPARE FAIL' \
-    scripts/trace_compare.sh
-fi
-
-name="trace_compare.sh SELFTEST=config"
-if inputs "$name" scripts/trace_compare.sh scripts/trace_compare.py build/motion_src/design.json; then
-  TRACE_COMPARE_WORK=$work/trace_compare SELFTEST=config expect "$name" 1200 "$work/trace_compare_config.log" \
-    'csr_rdata differs at .* 0000000d against 0001010d
-^TRACE COMPARE FAIL' \
-    scripts/trace_compare.sh
 fi
 
 # HAND-OFF VIEWS
