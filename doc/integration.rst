@@ -107,20 +107,21 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Both are active low
-and may be asserted and released at any time, because each is sampled by a two-flop synchronizer in
-its own domain. A domain is in reset from the third rising edge of its clock after its pin falls until
-the third rising edge after it rises, and both clocks must run meanwhile.
+and may be asserted and released at any time, for at least three cycles of the domain's clock,
+because each is sampled by a two-flop synchronizer in its own domain. A domain is in reset from the
+third rising edge of its clock after its pin falls until the third rising edge after it rises, and
+both clocks must run meanwhile.
 
 ================  ==================================================================================
 reset alone       effect
 ================  ==================================================================================
 ``rst_n``         stream inputs and output stop (``*_tready`` and ``out_tvalid`` low), frames in
-                  progress are dropped, STATUS and FRAME_COUNT read 0, the CSR registers keep their
-                  values and the CSR slave goes on answering. After release the inputs discard beats
-                  until one with ``tuser``, and the first frame is a start frame.
+                  progress are dropped, ``rst_n`` clears STATUS, FRAME_COUNT and MOTION, the CSR
+                  registers keep their values and the CSR slave goes on answering. After release the
+                  inputs discard beats until one with ``tuser``, and the first frame is a start frame.
 ``axil_rst_n``    the CSR slave drops its transaction without a response, CTRL and FRAME_ROWS return
-                  to their reset values, the table keeps its contents. The streams go on, and frames
-                  already begun keep their settings.
+                  to their reset values, the table, STATUS, FRAME_COUNT and MOTION keep their
+                  contents. The streams go on, and frames already begun keep their settings.
 ================  ==================================================================================
 
 The block needs no order between the two. The table is not reset, and a frame that begins while the
@@ -163,8 +164,12 @@ of a row and ``tuser`` on the first beat of a frame. The DMA and the block work 
 * After ``rst_n`` each input discards beats until one with ``tuser``.
 * The inputs take beats as their ring slots free up, so ``*_tready`` is low for long stretches. At one
   beat a cycle an input never slows the block.
-* The output sends one beat every four cycles while it has rows to send and holds its beat while
-  ``out_tready`` is low. It holds at most four beats, the output register and a three-beat skid buffer.
+* A DMA that feeds ``ref_`` and ``prev_`` from one engine must send ``ref_`` row r once ``prev_`` has
+  taken row r - 8, because tracking of block row k + 1 reads ``ref_`` rows up to 16k + 39 while only
+  ``prev_`` rows up to 16k + 31 are free.
+* While ``out_tready`` is high the output sends the beats of a row four cycles apart. After
+  ``out_tready`` was low it may send up to four held beats on consecutive cycles, since it holds at
+  most four beats, the output register and a three-beat skid buffer.
 
 From issuing a read of the persisted band to the output beat that carries its pixel, the block takes at
 most 12 cycles, which is what the DMA's skid buffer is sized for. Assertions check this limit in

@@ -64,8 +64,8 @@ its beat until it is taken. The block never lowers ``out_tvalid`` before the bea
 
 The inputs take beats as ring slots become free, so ``cur_tready`` is low for long stretches while a
 block row is tracked, and ``ref_tready`` and ``prev_tready`` likewise. At one beat a cycle an input never
-slows tracking or the output. The output sends one beat every four cycles while it has rows to send, and
-holds its beats while ``out_tready`` is low.
+slows tracking or the output. While ``out_tready`` is high the output sends the beats of a row four
+cycles apart. After ``out_tready`` was low it may send up to four held beats on consecutive cycles.
 
 Each frame of ``out_`` has H rows of 64 beats, with ``out_tuser`` on its first beat and ``out_tlast`` on
 the last beat of each row, whatever the inputs' markers were.
@@ -152,8 +152,9 @@ addr     name           access  contents
 0x7C     TABLE15        RW      blend coefficients 60 to 63
 =======  =============  ======  ===========================================================
 
-A write to FRAME_ROWS stores its bits 8:4 as a number of bands, with bits 3:0 dropped. A value of 0
-bands is stored as 16 rows, and any value above 384 as 384. The register reads back the stored height.
+A write to FRAME_ROWS stores its bits 8:4 as a number of bands, with bits 3:0 and 31:9 ignored. A
+value of 0 bands is stored as 16 rows, and any value above 384 as 384. The register reads back the
+stored height.
 
 The table has 64 entries of 8 bits. Entry 8 class + (c >> 5) is the blend coefficient a for a pixel of
 score class ``class`` and current value c, in units of 1/256. The table is not reset, so software must
@@ -174,15 +175,17 @@ bit  error
 
 A row length error is a ``tlast`` that is missing from the 64th beat of a row or present on another
 beat. A frame start error is a ``tuser`` that is missing from the first beat of a frame or present on
-another beat. STATUS and FRAME_COUNT read 0 while the ``clk`` domain is in reset.
+another beat. A bit is set at the second rising edge of ``clk`` after the beat with the error is
+taken. A clear acts at the rising edge of ``clk`` after the edge that completes its write, and when
+both fall on one edge the bit stays set.
 
 Revisions
 ~~~~~~~~~
 
 REVISION tells software which design it talks to. Revision 0 is release 1.2 and earlier, in which
-MOTION is not implemented and address 0x14 reads 0 like every unlisted address. Revision 1 is release
-1.3, which adds MOTION by an ECO and sets REVISION to 1 in CONFIG. Nothing else changes at the ports or
-in the registers.
+MOTION is not implemented and address 0x14 reads 0 like every unlisted address. Revision 1, from
+release 1.3 on, adds MOTION and sets REVISION to 1 in CONFIG. Nothing else changes at the ports or in
+the registers.
 
 Frame motion
 ~~~~~~~~~~~~
@@ -249,7 +252,9 @@ a stream write and a read on one SRAM                      the read goes first a
                                                            input; nothing is visible at the pins
 =========================================================  ==============================================
 
-The slave accepts one write and one read at a time and answers each in order.
+The slave accepts one write and one read at a time and answers each in order. It raises
+``csr_rvalid`` at the edge that takes the read address, and ``csr_bvalid`` at the edge that completes
+the write's address and data.
 
 Table writes during blending
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,17 +275,20 @@ Resets
 
 Each reset is sampled by a two-flop synchronizer in its own domain, for assertion and for release, and
 clears the domain's control registers synchronously. A domain is in reset from the third rising edge of
-its clock after its reset pin falls until the third rising edge after it rises. Both clocks must run
-during a reset.
+its clock after its reset pin falls until the third rising edge after it rises. Each reset pin must
+stay low for at least three cycles of its domain's clock, so that the domain is in reset before the
+pin rises. Both clocks must run during a reset.
 
 While the ``clk`` domain is in reset, ``cur_tready``, ``ref_tready``, ``prev_tready`` and
-``out_tvalid`` are low, all frames in progress are dropped, and STATUS, FRAME_COUNT and MOTION read 0. The CSR
-registers keep their values, and the CSR slave goes on answering. After release the inputs discard
-beats until one with ``tuser``, and the first frame is a start frame.
+``out_tvalid`` are low, all frames in progress are dropped, and ``rst_n`` clears STATUS, FRAME_COUNT
+and MOTION. The CSR registers keep their values, and the CSR slave goes on answering. After release
+each input takes and discards beats until one with ``tuser``, as it takes free beats, ``ref_`` and
+``prev_`` once a ``cur_`` frame that is not a start frame has begun. The first frame is a start frame.
 
 While the ``axil_clk`` domain is in reset, ``csr_awready``, ``csr_wready``, ``csr_arready``,
 ``csr_bvalid`` and ``csr_rvalid`` are low, a transaction in progress is dropped without a response, and
-CTRL and FRAME_ROWS return to their reset values. The table keeps its contents. The streams go on, and
+CTRL and FRAME_ROWS return to their reset values. The table keeps its contents, and STATUS,
+FRAME_COUNT and MOTION keep their values. The streams go on, and
 frames already begun keep their settings. A frame that begins while the slave is in reset takes the
 reset values of CTRL and FRAME_ROWS.
 

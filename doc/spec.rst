@@ -227,7 +227,8 @@ A row may be written into a slot only when no later read needs the row it replac
   needs, Gr(n) + max(0, 16j-8) while it tracks or waits for block row j of frame n, or Gr(n) in a start
   frame, which leaves the base where it is.
 * prev: global row g may be written once g - 32 is below the first persisted row that the output still
-  needs, Gp(n) + max(0, y-8) while it outputs or waits for row y of frame n.
+  needs, Gp(n) + max(0, y-8) while it outputs or waits for row y of frame n, or Gp(n) in a start
+  frame.
 
 A unit starts work only when its rows are in:
 
@@ -460,10 +461,11 @@ edge at which the reset takes effect and drive their pins without a gate.
 
 * ``clk`` domain alone: every stream input and the output stop (``*_tready`` and ``out_tvalid`` low),
   all counters and queues clear, and the next frame after release is a start frame. The CSR registers
-  keep their values. ``STATUS``, ``FRAME_COUNT`` and ``MOTION`` read 0 while the domain is in reset.
+  keep their values. ``rst_n`` clears ``STATUS``, ``FRAME_COUNT`` and ``MOTION``.
 * ``axil_clk`` domain alone: the CSR slave drops every transaction in progress, ``CTRL`` and
-  ``FRAME_ROWS`` return to their reset values, and the table keeps its contents. Frames already started
-  keep their settings. A frame that starts while the slave is in reset takes the reset values.
+  ``FRAME_ROWS`` return to their reset values, and the table, ``STATUS``, ``FRAME_COUNT`` and
+  ``MOTION`` keep their values. Frames already started keep their settings. A frame that starts while
+  the slave is in reset takes the reset values.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 25 MHz, the reset synchronizers pass the reset ports straight through, and every clock gate is open.
