@@ -40,7 +40,9 @@ run                      sessions                         what it adds
                                                           table entries rewritten while they are in use
 ``test=still_dyclamp``   still, dyclamp                   no motion, and the vertical clamps
 ``test=negcorr_flat``    negcorr, faint                   exclusions, ties and weak texture
-``test=enables``         enables, reflag                  ``TRACK_EN``, ``BLEND_EN`` and a lagging ``ref_``
+``test=enables``         enables, reflag, prevslot,       ``TRACK_EN``, ``BLEND_EN``, a lagging ``ref_``,
+                         oneengine                        ``prev_`` readiness at a turn and a one-engine
+                                                          DMA
 =======================  ===============================  ==================================================
 
 Every run is short, because the mutant and gate-level checks repeat them, and the sign-off asks for
@@ -48,7 +50,14 @@ the twelve to stay under 40 s together in Verilator (``rtl_simulation_s`` of the
 the 32-row prevlag case they took 21 to 23 s. The 80-row case adds 297,818 cycles to the stall run (1,345,461 against
 1,047,643). Run alone twice with each case, in turn on one machine, the stall run took 7.6 and 8.5 s
 against 6.8 and 6.3 s. The sign-off allows twelve runs, so the table writes are a session of the
-register run, and the lagging ``prev_`` stays a session of the stall run, rather than runs of their own.
+register run, the lagging ``prev_`` stays a session of the stall run, and the ``prev_`` readiness cases
+are sessions of the enables run, rather than runs of their own.
+
+The prevslot and oneengine sessions take the enables run from 257,837 to 1,080,049 cycles. Run alone on
+a loaded machine, the enables run took 8.3 s against 3.2 s before, prevslot 2.5 s and oneengine 4.3 s.
+Three bench checks on that machine, at a load of 10 to 13 on 15 cores, read ``rtl_simulation_s`` 35.0
+to 41.6, and one without the two sessions at a lighter load read 30.4. The twelve runs are therefore
+close to the 40 s.
 
 Cases
 -----
@@ -75,6 +84,9 @@ malformed     3       junk before the first ``tuser``, short and long rows, a mi
 markers_a/b   3       flipped ``tlast`` and ``tuser`` that move no data
 enables       5       every combination of ``TRACK_EN`` and ``BLEND_EN``
 reflag        7       ``ref_`` four frames behind ``cur_`` while tracking is off, then in step
+prevslot      2       48 rows, a start frame and a tracked frame, with every ``prev_`` beat offered
+                      as soon as the source has it
+oneengine     3       64 rows, a start frame and two tracked frames, sent by a one-engine DMA
 prevlag       3       80 rows: a start frame, an untracked frame and a tracked frame whose block
                       rows 0 to 3 move by dy = +8 and block row 4 by -8, with ``prev_`` sent
                       only as late as the output allows (row y + 8 after output row y - 1)
@@ -104,6 +116,31 @@ prev rows 88 to 127, where bit 6 of the count is set. Its rows 0 to 55 sample at
 quarters of the weight on row y + 8, the row that arrives last. In every other case ``prev_`` runs
 ahead of the output, so a count that is 64 rows too low changes nothing there. Row 0 of a tracked
 frame also waits for its block row to be tracked, so its persisted rows are in before it begins.
+
+Persisted readiness and the one-engine DMA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prevslot case times the ``prev_`` slot rule where it is tightest. Its ``prev_`` frame is the output
+of frame 0, offered at one beat a cycle from the start, so rows 0 to 31 fill the ring and rows 32 to 47
+each wait for their slot. Row g becomes free at the edge at which ``out_`` takes the last beat of row
+g - 24 of frame 1. For row 47 that edge starts the wait of ``out_`` at row 24 for block row 2, so the
+slot must be released at the turn, while the output sends nothing.
+
+The oneengine case is sent as a frame store with one engine for ``ref_`` and ``prev_`` would send it
+(*Integration notes*, Streams and the DMA). The bench offers ``prev_`` freely and releases ``ref_`` row
+r only once ``prev_`` has taken row r - 8, with rows counted from the session's first frame. That is the
+least lead that the slot rules allow: while ``out_`` waits for row 16k + 8, tracking of block row k + 1
+reads ``ref_`` rows up to 16k + 39, and ``prev_`` rows up to 16k + 31 are free. A design that releases a
+``prev_`` row late never gets the ``ref_`` row that tracking waits for, and every stream stops.
+
+Each frame of the session must therefore end within H/16 + 1 block-row steps of 72,000 cycles (360,000
+at 64 rows) of the end of the frame before it, or of the session start. The extra step covers the frame
+start, where the engine holds back the ``ref_`` rows of the next frame's block row 0 until ``out_`` nears
+the end of the frame before, so that a frame of this session can take a little longer than the 288,000
+cycles of four steps. When a frame misses its bound, the bench stops with an error that names the
+frame, the output row and the rows taken on ``ref_`` and ``prev_``.
+
+Both cases run with ``out_tready`` held high and without the frame-end probes of the revision 1 bench.
 
 Checks
 ------
@@ -150,8 +187,13 @@ Timing:
   fail above 4,500 cycles a block.
 - In its first paired frame ``ref_`` takes its first 24 rows and ``prev_`` its first 32 at one beat a
   cycle.
-- A held ``prev_`` beat of row g fails once the output has begun row g - 32 + 12 of its ring, three rows
-  after the specification frees the slot.
+- ``prev_`` follows the readiness rule of *Interface* (Input readiness) in every session without stream
+  errors: a beat that is offered and free must be taken within 16 cycles. Row g is free once its
+  ``cur_`` frame has begun and g - 32 is below Gp(n) + max(0, y - 8) while ``out_`` outputs or waits for
+  row y of frame n, or below Gp(n) in a start frame (*Specification*, Slot rules). Here y follows from
+  the last beat taken on ``out_``, counted at the edge that takes it. Each session prints the longest
+  wait once free, overall and for beats freed at a turn, where ``out_`` waits for row 0 or row 16k + 8
+  of a tracked frame above its last band, and how many beats were offered before their slot was free.
 - ``cur_`` and ``ref_`` follow the readiness rules of *Interface* (Input readiness) in every session:
   a beat that is offered and free must be taken within 16 cycles. For ``cur_``, row g is free once
   ``out_`` has taken row g - 32, and a frame's first beat also needs the ``ref_`` and ``prev_`` frames of
@@ -231,6 +273,14 @@ block-row step less the 16 rows that it takes. A step at 384 rows takes about 71
 block), so the margin of 1,168 cycles is about the throughput's own 240 cycles plus the time in which
 those 16 rows are taken.
 
+The ``prev_`` check times every beat that is offered once it is free. Over the twelve runs the
+longest such wait was 7 cycles (worstfield, row 46 beat 28). The first ``prev_`` beat of a session
+waits 4 cycles from the edge that takes the first beat of its ``cur_`` frame, and beats freed at a turn
+waited at most 1 cycle. In the prevslot and oneengine sessions the block takes beat 3 of each waiting
+row, the first beat behind its three-beat FIFO, before ``out_`` takes the row end that frees the slot by
+the rule, so those rows show no wait at all. The oneengine frames 1 and 2 ended 287,456 and 289,611
+cycles after the frame before, against the bound of 360,000.
+
 In the tablewrite session the design changes over at the write's edge. The latest pixel with the old
 entry was blended in the write's cycle and the earliest with the new entry in the cycle after, and all
 34 pixels that were blended in a write's cycle took the old entry. 32 of the 36 writes had a pixel of a
@@ -297,13 +347,26 @@ committed RTL and bench were not changed for it, and the faults are not part of 
      ERROR cycle 142616: ref_tready low for more than 67000 cycles with beat 3587 waiting
      ERROR cycle 144227: cur_tready low for more than 67000 cycles with beat 4611 waiting
 
+- ``prev_`` slot a row late: the RTL of release 1.3 as laid out (a102ce1), which frees each persisted
+  slot one output row after the rule. Eight of the twelve runs fail on the ``prev_`` check, every run
+  whose ``prev_`` frames fill the ring, the first line below from ``test=workload``. In prevslot the
+  slot of row 47 is released only when ``out_`` begins row 25, a whole tracking step late, and
+  oneengine stops for good at row 24 of frame 1::
+
+     ERROR cycle 145014: prev_ held beat 3 of row 32 for more than 16 cycles with its slot free, out_ at row 9 beat 2 of frame 1
+     prev_ slot rule at turns: 53 beats freed at a turn, longest wait once free 67860 cycles (row 47 beat 3, out_ waiting for row 24 of frame 1)
+     ERROR cycle 862875: oneengine frame 1 not complete 360000 cycles after the end of the frame before, out_ waiting for row 24 of frame 1, ref_ has taken 55 rows and prev_ 47
+
+  A copy of the bench with a ``ref_`` lead of nine rows instead of eight ends every oneengine frame on
+  that RTL bit-exact and within its bound, failing on the ``prev_`` check alone. So the hang comes from
+  the late slot and not from the bench's engine.
+
 Known weaknesses
 ----------------
 
-- The bench holds output timing to the 267-cycle row, the 4,500-cycle block and the ``prev_`` slot rule
-  with a margin of three rows. A change that costs a few cycles within these, such as a bubble kept
-  in the warp field pipeline, a prev word read twice or a warp restart a cycle late, is not seen. Such
-  mutants survive (``runs/mutants.rst``).
+- The bench holds output timing to the 267-cycle row and the 4,500-cycle block. A change that costs a
+  few cycles within these, such as a bubble kept in the warp field pipeline, a prev word read twice or
+  a warp restart a cycle late, is not seen. Such mutants survive (``runs/mutants.rst``).
 - The ``ref_`` rule takes the tracker's block row from ``out_``, which shows only a lower bound. In
   steady state the bound trails tracking by the start of the turn, but a design that frees ``ref_``
   rows late and still ahead of the output would pass.

@@ -548,6 +548,38 @@ def case_prevlag():
     return session, check
 
 
+def case_prevslot():
+    # The bench offers every prev_ beat as soon as the source has it and times each against the slot
+    # rule. Prev rows 32 to 47 wait for output rows 9 to 24 of frame 1, and row 24 waits for block row 2.
+    rng = np.random.default_rng(2424)
+    rows = 48
+    scene = SpeckleScene(rng, rows)
+    session = dma_session(moving_frames(scene, 2), [setting(rows)] * 2, plausible_table())
+
+    def check(result):
+        starts = [frame["start"] for frame in result["frames"]]
+        require(starts == [True, False], f"prevslot: start frames {starts}")
+        require(np.any(result["frames"][1]["field"][..., :2] != 0), "prevslot: the tracked frame has no motion")
+    return session, check
+
+
+def case_oneengine():
+    # The bench sends these streams as a frame store with one engine for ref_ and prev_ would, ref_ row
+    # r only once prev_ has taken row r - 8.
+    rng = np.random.default_rng(2525)
+    rows = 64
+    scene = SpeckleScene(rng, rows)
+    session = dma_session(moving_frames(scene, 3), [setting(rows)] * 3, plausible_table())
+
+    def check(result):
+        starts = [frame["start"] for frame in result["frames"]]
+        require(starts == [True, False, False], f"oneengine: start frames {starts}")
+        for number in (1, 2):
+            require(np.any(result["frames"][number]["field"][..., :2] != 0),
+                    f"oneengine: frame {number} has no motion")
+    return session, check
+
+
 def case_reset(seed, count, rows=16):
     def build():
         rng = np.random.default_rng(seed)
@@ -683,6 +715,8 @@ CASES = {
                                       ("prev", "tlast", 0, 11, 5)],
                                model.CUR_FRAME_START | model.REF_ROW_LENGTH | model.PREV_ROW_LENGTH),
     "prevlag": case_prevlag,
+    "prevslot": case_prevslot,
+    "oneengine": case_oneengine,
     "count": case_count,
     "reflag": case_reflag,
     "tablewrite": case_tablewrite,

@@ -146,6 +146,8 @@ module spf_tb;
   int          prev_limit;
   int          prev_source_limit;
   logic        prev_paced;
+  logic        one_engine;                // ref_ sent only as far as prev_ allows
+  int          ref_engine_limit;
   int          hook_frame;
   logic        abort_armed;
   int          abort_at;                  // ref beat at which rst_n is asserted
@@ -296,7 +298,7 @@ module spf_tb;
   // STREAM SOURCES
   assign cur_limit = released_frames < frame_total ? cur_frame_base[released_frames] : DEPTH;
   assign cur_source_limit = cur_limit < cur_hold_at ? cur_limit : cur_hold_at;
-  assign ref_source_limit = ref_held ? 0 : ref_limit;
+  assign ref_source_limit = ref_held ? 0 : ref_engine_limit;
 
   spf_tb_source #(.DEPTH(DEPTH), .SALT(32'h6a09_e667)) u_cur_source (
     .clk          (clk),
@@ -365,6 +367,24 @@ module spf_tb;
       prev_source_limit <= paced_limit(out_index);
     else
       prev_source_limit <= prev_limit;
+  end
+
+  // ONE-ENGINE DMA
+  // The oneengine case comes from a frame store whose one engine serves ref_ and prev_. It sends ref_
+  // row r only once prev_ has taken row r - 8, with rows counted from the session's first frame. The
+  // slot rules allow exactly this lead: tracking of block row k + 1 reads ref_ rows up to 16k + 39
+  // while out_ waits for row 16k + 8, and prev_ rows up to 16k + 31 are then free.
+  function automatic int engine_limit();
+    int rows;
+    rows = prev_position > prev_frame_base[0] ? (prev_position - prev_frame_base[0]) / 64 : 0;
+    return ref_frame_base[0] + 64 * (rows + 8);
+  endfunction
+
+  always @(posedge clk) begin
+    if (one_engine && !sink_restart && engine_limit() < ref_limit)
+      ref_engine_limit <= engine_limit();
+    else
+      ref_engine_limit <= ref_limit;
   end
 
   // ERROR REPORTING
@@ -650,11 +670,28 @@ module spf_tb;
   end
 
   // PREV SLOT RULE
-  // Prev row g may be written once the output has reached row g - 32 + 9, counted from the session's
-  // first paired frame. The design frees the slot a row later, because the row before is still in the
-  // warp, so a held beat is an error only once the output has begun row g - 32 + 12. The prev source
-  // runs ahead of the output in these runs, so this checks that the output frees prev rows in time.
-  localparam int PREV_SLOT_ROWS = 12;
+  // A prev_ beat of global row g is free once its cur_ frame has begun and g - 32 is below the first
+  // persisted row that the output still needs: Gp(n) + max(0, y - 8) while out_ outputs or waits for
+  // row y of frame n, and Gp(n) while it is in a start frame. Rows count from the session's first
+  // frame, and out_ beats taken at an edge count at that edge. Each beat is timed from the first edge
+  // at which it is both offered and free to the edge that takes it, and must be taken within
+  // SLOT_CYCLES. A beat is freed at a turn when out_ waits, at the edge that frees it, for a row that
+  // needs a new block row (row 0, or row 16k + 8 of a tracked frame above its last band).
+  logic   prev_free_armed;
+  longint prev_free_at;
+  int     prev_free_position;
+  int     prev_free_out;                  // out_ beats taken at the edge that freed the beat
+  logic   prev_free_turn;
+  int     prev_held_position;             // last beat offered before its slot was free
+  int     prev_held_beats;                // beats offered before their slot was free
+  int     prev_early_beats;               // of these, taken before the rule freed them
+  int     prev_timed_beats;
+  int     prev_turn_beats;
+  int     prev_free_wait_max;
+  int     prev_turn_wait_max;
+  int     prev_free_worst;
+  int     prev_turn_worst;
+  int     prev_turn_out;
 
   function automatic int side_frame_of(input int position);
     int side;
@@ -664,21 +701,118 @@ module spf_tb;
     return side;
   endfunction
 
-  always @(posedge clk) begin
+  function automatic logic prev_free(input int position, input int out_taken, input int cur_taken);
     int frame;
-    int out_row;
-    int held_row;
-    if (checking && !sink_restart && !clk_settling && idle_percent == 0 && gap_cycles == 0 && !ref_lagging
-        && !prev_paced && expected_status == 0 && out_index < out_count && side_frames > 0
-        && prev_tvalid && !prev_tready && prev_position >= prev_frame_base[0]
-        && prev_position < prev_frame_base[side_frames]) begin
-      frame = frame_of(out_index);
-      held_row = (prev_position - prev_frame_base[0]) / 64;
-      out_row = (prev_frame_base[side_before[frame]] - prev_frame_base[0]) / 64
-                + (out_index - out_frame_base[frame]) / 64;
-      if (!frame_is_start[frame] && cur_position > cur_frame_base[side_frame_owner[side_frame_of(prev_position)]]
-          && out_row >= held_row - 32 + PREV_SLOT_ROWS)
-        note_error($sformatf("prev_ held row %0d of the session with the output at its row %0d", held_row, out_row));
+    int row;
+    int needed;
+    if (cur_taken <= cur_frame_base[side_frame_owner[side_frame_of(position)]])
+      return 1'b0;
+    if (out_taken >= out_count)
+      return 1'b1;
+    frame = frame_of(out_taken);
+    row = (out_taken - out_frame_base[frame]) / 64;
+    needed = (prev_frame_base[side_before[frame]] - prev_frame_base[0]) / 64;
+    if (!frame_is_start[frame] && row > 8)
+      needed += row - 8;
+    return (position - prev_frame_base[0]) / 64 - 32 < needed;
+  endfunction
+
+  function automatic logic waits_for_block_row(input int out_taken);
+    int frame;
+    int row;
+    if (out_taken >= out_count)
+      return 1'b0;
+    frame = frame_of(out_taken);
+    row = (out_taken - out_frame_base[frame]) / 64;
+    if (frame_is_start[frame] || (out_taken - out_frame_base[frame]) % 64 != 0)
+      return 1'b0;
+    return row == 0 || row % 16 == 8 && row + 8 < frame_rows[frame];
+  endfunction
+
+  function automatic string out_place(input int out_taken);
+    int frame;
+    if (out_taken >= out_count)
+      return "out_ done";
+    frame = frame_of(out_taken);
+    if ((out_taken - out_frame_base[frame]) % 64 == 0)
+      return $sformatf("out_ waiting for row %0d of frame %0d", (out_taken - out_frame_base[frame]) / 64, frame);
+    return $sformatf("out_ at row %0d beat %0d of frame %0d", (out_taken - out_frame_base[frame]) / 64,
+                     (out_taken - out_frame_base[frame]) % 64, frame);
+  endfunction
+
+  function automatic string prev_place(input int position);
+    return $sformatf("row %0d beat %0d", (position - prev_frame_base[0]) / 64, (position - prev_frame_base[0]) % 64);
+  endfunction
+
+  always @(posedge clk) begin
+    int out_taken;
+    int waited;
+    logic armed;
+    logic turn;
+    int freed_out;
+    string turn_note;
+    if (sink_restart) begin
+      prev_free_armed <= 1'b0;
+      prev_held_position <= -1;
+      prev_held_beats <= 0;
+      prev_early_beats <= 0;
+      prev_timed_beats <= 0;
+      prev_turn_beats <= 0;
+      prev_free_wait_max <= 0;
+      prev_turn_wait_max <= 0;
+      prev_free_worst <= -1;
+      prev_turn_worst <= -1;
+      prev_turn_out <= 0;
+    end else if (checking && !clk_settling && expected_status == 0 && side_frames > 0 && prev_tvalid
+                 && prev_position >= prev_frame_base[0] && prev_position < prev_frame_base[side_frames]) begin
+      out_taken = out_index + int'(out_tvalid && out_tready);
+      armed = prev_free_armed && prev_free_position == prev_position;
+      waited = 0;
+      turn = 1'b0;
+      freed_out = out_taken;
+      if (armed) begin
+        waited = int'(cycle - prev_free_at);
+        turn = prev_free_turn;
+        freed_out = prev_free_out;
+      end else if (prev_free(prev_position, out_taken, cur_position + int'(cur_tvalid && cur_tready))) begin
+        armed = 1'b1;
+        turn = waits_for_block_row(out_taken);
+        prev_free_armed <= 1'b1;
+        prev_free_at <= cycle;
+        prev_free_position <= prev_position;
+        prev_free_out <= out_taken;
+        prev_free_turn <= turn;
+      end else begin
+        prev_held_position <= prev_position;
+        if (prev_held_position != prev_position)
+          prev_held_beats <= prev_held_beats + 1;
+        if (prev_tready)
+          prev_early_beats <= prev_early_beats + 1;
+      end
+
+      if (armed && prev_tready) begin
+        prev_free_armed <= 1'b0;
+        prev_timed_beats <= prev_timed_beats + 1;
+        if (waited > prev_free_wait_max || prev_free_worst < 0) begin
+          prev_free_wait_max <= waited;
+          prev_free_worst <= prev_position;
+        end
+        if (turn) begin
+          prev_turn_beats <= prev_turn_beats + 1;
+          if (waited > prev_turn_wait_max || prev_turn_worst < 0) begin
+            prev_turn_wait_max <= waited;
+            prev_turn_worst <= prev_position;
+            prev_turn_out <= freed_out;
+          end
+        end
+      end else if (armed && waited == SLOT_CYCLES) begin
+        turn_note = "";
+        if (turn)
+          turn_note = ", a turn";
+        note_error($sformatf("prev_ held beat %0d of row %0d for more than %0d cycles with its slot free, %s%s",
+                             (prev_position - prev_frame_base[0]) % 64, (prev_position - prev_frame_base[0]) / 64,
+                             SLOT_CYCLES, out_place(out_taken), turn_note));
+      end
     end
   end
 
@@ -849,6 +983,38 @@ module spf_tb;
                cycle, out_index, out_count, out_frames_done, frame_total, cur_position, cur_count,
                ref_position, ref_count, prev_position, prev_count);
       stop_failed();
+    end
+  end
+
+  // FRAME DEADLINES
+  // In the oneengine session each frame must end within H/16 + 1 block-row steps of HOLD_LIMIT cycles
+  // after the frame before it, or after the session start, so that a deadlock fails within a frame
+  // rather than at the watchdog. The extra step covers the frame start, where the engine holds back
+  // the ref_ rows of the next frame's block row 0 until out_ is near the end of the frame before.
+  longint deadline_from;
+  int     deadline_frame;
+
+  always @(posedge clk) begin
+    string since;
+    if (sink_restart) begin
+      deadline_from <= cycle;
+      deadline_frame <= 0;
+    end else if (checking && one_engine && !clk_settling && !finished && deadline_frame < frame_total) begin
+      if (out_frames_done > deadline_frame) begin
+        deadline_from <= cycle;
+        deadline_frame <= out_frames_done;
+      end else if (cycle - deadline_from == longint'(frame_rows[deadline_frame] / 16 + 1) * longint'(HOLD_LIMIT)) begin
+        since = "the end of the frame before";
+        if (deadline_frame == 0)
+          since = "the session start";
+        $display("ERROR cycle %0d: %s frame %0d not complete %0d cycles after %s, %s, ref_ has taken %0d rows and prev_ %0d",
+                 cycle, case_name, deadline_frame, cycle - deadline_from, since, out_place(out_index),
+                 (ref_position - ref_frame_base[0]) / 64, (prev_position - prev_frame_base[0]) / 64);
+        if (prev_free_armed)
+          $display("ERROR cycle %0d: prev_ %s offered and free since cycle %0d", cycle, prev_place(prev_free_position),
+                   prev_free_at);
+        stop_failed();
+      end
     end
   end
 
@@ -1072,6 +1238,7 @@ module spf_tb;
       cases = "tests/cases";
     case_name = name;
     prev_paced = name == "prevlag";
+    one_engine = name == "oneengine";
     directory = {cases, "/", name, "/"};
     foreach (out_beats[i])
       out_beats[i] = 36'h8_0000_0000;
@@ -1241,7 +1408,8 @@ module spf_tb;
     end
     check_motion_words(name);
 
-    frame_end_probes = !print_figure && !table_session;
+    // The readiness sessions keep out_tready high throughout
+    frame_end_probes = !print_figure && !table_session && name != "prevslot" && !one_engine;
     long_hold_seen = 1'b0;
     if (test_name == "heights")
       session_cycles += HOLD_LIMIT;
@@ -2023,6 +2191,14 @@ module spf_tb;
     end
     $display("slot rules: cur_ held at most %0d cycles with its slot free and %0d in all, ref_ %0d and %0d",
              cur_free_wait_max, cur_held_max, ref_free_wait_max, ref_held_max);
+    if (prev_free_worst >= 0)
+      $display("prev_ slot rule: %0d beats timed, longest wait once free %0d cycles (%s), %0d beats offered before their slot was free and %0d of them taken before",
+               prev_timed_beats, prev_free_wait_max, prev_place(prev_free_worst), prev_held_beats, prev_early_beats);
+    else
+      $display("prev_ slot rule: no prev_ beat timed");
+    if (prev_turn_worst >= 0)
+      $display("prev_ slot rule at turns: %0d beats freed at a turn, longest wait once free %0d cycles (%s, %s)",
+               prev_turn_beats, prev_turn_wait_max, prev_place(prev_turn_worst), out_place(prev_turn_out));
     table_report();
     $display("case %s done at cycle %0d: %0d out beats, %0d frames, %0d stalled cycles, longest row period %0d cycles, %0d mismatches, %0d errors",
              case_name, cycle, out_index, out_frames_done, stalled_cycles, row_period_max, mismatches, errors);
@@ -2058,6 +2234,7 @@ module spf_tb;
     cur_hold_at = DEPTH;
     ref_held = 1'b0;
     ref_lagging = 1'b0;
+    one_engine = 1'b0;
     abort_armed = 1'b0;
     abort_at = 0;
     expect_b = 1'b0;
@@ -2112,7 +2289,7 @@ module spf_tb;
       "reset_axil": session_cases = '{"reset_a"};
       "csr": session_cases = '{"reset_a", "count", "tablewrite"};
       "heights": session_cases = '{test_name};
-      "enables": session_cases = '{"enables", "reflag"};
+      "enables": session_cases = '{"enables", "reflag", "prevslot", "oneengine"};
       "malformed": session_cases = '{"malformed", "markers_a", "markers_b"};
       "single_gap": begin
         session_cases = '{"single", "gap"};
