@@ -230,6 +230,10 @@ A row may be written into a slot only when no later read needs the row it replac
   needs, Gp(n) + max(0, y-8) while it outputs or waits for row y of frame n, or Gp(n) in a start
   frame.
 
+The output frees persisted row y - 9 when the warp launches the last pixel of row y - 1, not when the
+sequencer begins row y, because the warp can still read that row (qy = -32) for the end of row y - 1.
+The launch comes at least four cycles before ``out_`` takes the row's last beat.
+
 A unit starts work only when its rows are in:
 
 * Tracking block row j of frame n needs current rows 16j to 16j+15 and, unless the frame is a start
@@ -1138,7 +1142,8 @@ Gates
      - a load of the output data register from the skid buffer or the blend
    * - ``u_outp.u_seq.u_gate_progress``
      - 82
-     - reset, a state other than waiting or running, or a row done
+     - reset, a state other than waiting or running, a row done, or the launch of a row's last pixel
+       in the warp
    * - ``u_outp.u_seq.u_gate_row``, ``u_gate_blocks``, ``u_gate_needs``
      - 30, 23, 16
      - the sequencer state that computes each row constant

@@ -24,6 +24,7 @@ module spf_outp_seq import spf_pkg::*; (
   // PIXELS INTO THE FIELD PIPELINE
   input  logic        advance,
   input  logic        warp_busy,
+  input  logic        row_launched,
   output logic        pixel_valid,
   output logic        pixel_dummy,
   output logic        pixel_load,
@@ -114,7 +115,7 @@ module spf_outp_seq import spf_pkg::*; (
   assign uy_max = {last_block, 5'd0};
   assign uy = (uy_raw < 0) ? 10'd0 : ((uy_raw[9:0] > uy_max) ? uy_max : uy_raw[9:0]);
   assign last_input_row = (y_q + 9'd8 > rows_q - 9'd1) ? rows_q - 9'd1 : y_q + 9'd8;
-  assign released_rows = (y_q > 9'd9) ? y_q - 9'd9 : 9'd0;
+  assign released_rows = (y_q > 9'd8) ? y_q - 9'd8 : 9'd0;
   assign class_mod3 = add_mod3(block_base_mod3_q, mod3(y_q[8:4]));
 
   // Blocks
@@ -199,7 +200,7 @@ module spf_outp_seq import spf_pkg::*; (
   end
 
   // FRAME AND RING PROGRESS
-  // The gate is shut only in WAIT and in RUN between row ends.
+  // The gate is shut only in WAIT and in RUN, except at a row end and at a row launch of the warp.
   logic frame_end;
   logic progress_clk;
 
@@ -208,7 +209,7 @@ module spf_outp_seq import spf_pkg::*; (
 
   spf_clock_gate u_gate_progress (
     .clk         (clk),
-    .enable      (reset || (state_q != WAIT && state_q != RUN) || row_done),
+    .enable      (reset || (state_q != WAIT && state_q != RUN) || row_done || row_launched),
     .test_enable (scan_en),
     .gclk        (progress_clk)
   );
@@ -222,7 +223,10 @@ module spf_outp_seq import spf_pkg::*; (
       vs_rows_freed <= '0;
       prev_needed <= '0;
     end else begin
-      if (state_q == BLOCKS) begin
+      // Row y frees persisted row y - 9 only once the last pixel of row y - 1 has launched, because the
+      // warp can still read that row for it after the sequencer has begun row y. The launch comes
+      // several cycles after the row's geometry, so released_rows_q already belongs to row y.
+      if (row_launched) begin
         prev_needed <= start_q ? prev_base_q : prev_base_q + 12'(released_rows_q);
       end
       if (state_q == NEEDS) begin
@@ -368,5 +372,12 @@ module spf_outp_seq import spf_pkg::*; (
   assign bypass = start_q || !blend_q;
   assign last_row = rows_q - 9'd1;
   assign prev_base_low = prev_base_q[4:0];
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!reset && row_launched) begin
+      assert (state_q != ROW) else $error("warp row launch before the next row's release was formed");
+    end
+  end
 
 endmodule

@@ -54,6 +54,7 @@ module spf_output_path import spf_pkg::*; (
   // SEQUENCER TO WARP
   logic       advance;
   logic       warp_busy;
+  logic       row_launched;
   logic       pixel_valid;
   logic       pixel_dummy;
   logic       pixel_load;
@@ -118,6 +119,7 @@ module spf_output_path import spf_pkg::*; (
     .cur_rd_addr      (cur_rd_addr),
     .advance          (advance),
     .warp_busy        (warp_busy),
+    .row_launched     (row_launched),
     .pixel_valid      (pixel_valid),
     .pixel_dummy      (pixel_dummy),
     .pixel_load       (pixel_load),
@@ -197,6 +199,7 @@ module spf_output_path import spf_pkg::*; (
     .launch_row_end     (launch_row_end),
     .launch_first_row   (launch_first_row),
     .launch_last_row    (launch_last_row),
+    .row_launched       (row_launched),
     .queue_active_next  (queue_active_next)
   );
 

@@ -53,6 +53,7 @@ module spf_warp (
   output logic        launch_row_end,
   output logic        launch_first_row,
   output logic        launch_last_row,
+  output logic        row_launched,
   output logic        queue_active_next
 );
 
@@ -167,6 +168,7 @@ module spf_warp (
     .launch_row_end     (launch_row_end),
     .launch_first_row   (launch_first_row),
     .launch_last_row    (launch_last_row),
+    .row_launched       (row_launched),
     .busy               (queue_busy),
     .active_next        (queue_active_next)
   );

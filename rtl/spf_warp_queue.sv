@@ -52,6 +52,7 @@ module spf_warp_queue (
   output logic        launch_row_end,
   output logic        launch_first_row,
   output logic        launch_last_row,
+  output logic        row_launched,      // the last pixel of a row launches
 
   output logic        busy,
   output logic        active_next
@@ -447,6 +448,11 @@ module spf_warp_queue (
   assign launch_row_end = row_end_q[0];
   assign launch_first_row = first_q[0];
   assign launch_last_row = last_q[0];
+
+  // The last pixel of a row launches while remain_q is 1. Every read of the row was made before its last
+  // beat launched, so the sequencer may release the persisted rows that only this row still used. The
+  // flag is decoded from flops, which keeps it off the launch path.
+  assign row_launched = (remain_q == 2'd1) && row_end_q[0];
 
   assign busy = (count_q != 4'd0);
   assign active_next = (count_next != 4'd0);
