@@ -86,8 +86,8 @@ Input readiness
 
 Each input counts its rows from its first frame after ``rst_n``, across frames, so row g of ``cur_`` is
 also row g of ``out_``. A beat is free when the rule of its input below holds, and a free beat that is
-offered is taken within 16 cycles, counted from the first rising edge of ``clk`` at which it is both
-offered and free.
+offered is taken within 16 cycles (for ``prev_`` the bound given below), counted from the first rising
+edge of ``clk`` at which it is both offered and free.
 
 =========  ==========================================================================================
 input      a beat of row g is free once
@@ -116,6 +116,11 @@ These are the specification's slot rules seen from the pins. The cur ring holds 
 four frames, each of which leaves it only once ``ref_`` and ``prev_`` have begun the frames that pair
 with it. The 16 cycles cover the input's ready flop, port register and three-beat FIFO, whose words wait
 only for SRAM reads, and a ref SRAM is read in at most 4 of every 16 cycles (6 at 19 and 21 lanes).
+A prev SRAM has no such share, because the warp may read it in every cycle and a word write waits for
+those reads. A free ``prev_`` beat is therefore taken within 16 cycles at 13 lanes, 18 at 15 lanes and
+24 at 17 to 21 lanes. The write waits only while the warp reads its SRAM without a break, which
+happens only while the sample moves about a row a pixel on a word boundary, within one 16-pixel span
+between block centres and at most six cycles ahead of the blend.
 
 With every input offered at one beat a cycle and ``out_tready`` high, ``cur_tready`` and ``ref_tready``
 each stay low for at most 72,000 cycles while a beat waits. For ``ref_`` the count starts at the first
