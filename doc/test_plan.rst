@@ -38,7 +38,9 @@ run                      sessions                         what it adds
 ``test=malformed``       malformed, markers_a, markers_b  stream errors and ``STATUS``
 ``test=csr``             reset_a, count, tablewrite       registers, collisions, ``FRAME_COUNT`` above 7,
                                                           table entries rewritten while they are in use
-``test=still_dyclamp``   still, dyclamp                   no motion, and the vertical clamps
+``test=still_dyclamp``   still, dyclamp, prevreuse        no motion, the vertical clamps, and ``prev_``
+                                                          slots reused at row ends under long ``out_``
+                                                          stalls
 ``test=negcorr_flat``    negcorr, faint                   exclusions, ties and weak texture
 ``test=enables``         enables, reflag, prevslot,       ``TRACK_EN``, ``BLEND_EN``, a lagging ``ref_``,
                          oneengine                        ``prev_`` readiness at a turn and a one-engine
@@ -51,13 +53,18 @@ the 32-row prevlag case they took 21 to 23 s. The 80-row case adds 297,818 cycle
 1,047,643). Run alone twice with each case, in turn on one machine, the stall run took 7.6 and 8.5 s
 against 6.8 and 6.3 s. The sign-off allows twelve runs, so the table writes are a session of the
 register run, the lagging ``prev_`` stays a session of the stall run, and the ``prev_`` readiness cases
-are sessions of the enables run, rather than runs of their own.
+are sessions of the enables run, and the row-end slot case is a session of the clamp run, rather than
+runs of their own.
 
 The prevslot and oneengine sessions take the enables run from 257,837 to 1,080,049 cycles. Run alone on
 a loaded machine, the enables run took 8.3 s against 3.2 s before, prevslot 2.5 s and oneengine 4.3 s.
 Three bench checks on that machine, at a load of 10 to 13 on 15 cores, read ``rtl_simulation_s`` 35.0
 to 41.6, and one without the two sessions at a lighter load read 30.4. The twelve runs are therefore
 close to the 40 s.
+
+The prevreuse session takes the clamp run from 595,789 to 761,315 cycles, of which 9,024 are
+stalled. Alone it took 0.8 s, and the clamp run 3.6 to 3.7 s. Two bench checks with it, at a load of
+7 to 8 on 15 cores, read ``rtl_simulation_s`` 31.3 and 29.3.
 
 Cases
 -----
@@ -87,6 +94,9 @@ reflag        7       ``ref_`` four frames behind ``cur_`` while tracking is off
 prevslot      2       48 rows, a start frame and a tracked frame, with every ``prev_`` beat offered
                       as soon as the source has it
 oneengine     3       64 rows, a start frame and two tracked frames, sent by a one-engine DMA
+prevreuse     3       32 rows: a start frame, a tracked frame whose block row 1 moves by dy = -8
+                      (block row 0 stays at 0) and an untracked frame, with ``prev_`` offered freely
+                      and ``out_`` stalled for 96 cycles near every row end
 prevlag       3       80 rows: a start frame, an untracked frame and a tracked frame whose block
                       rows 0 to 3 move by dy = +8 and block row 4 by -8, with ``prev_`` sent
                       only as late as the output allows (row y + 8 after output row y - 1)
@@ -141,6 +151,25 @@ cycles of four steps. When a frame misses its bound, the bench stops with an err
 frame, the output row and the rows taken on ``ref_`` and ``prev_``.
 
 Both cases run with ``out_tready`` held high and without the frame-end probes of the revision 1 bench.
+
+Persisted slots at row ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer frees persisted row y - 9 only when the warp launches the last pixel of row y - 1,
+because at qy = -32 that pixel still samples row y - 9 after the sequencer has begun row y
+(*Specification*, Slot rules). The prevreuse case makes that read count. In its tracked frame block
+row 1 moves by dy = -8, so the drain outputs rows 24 to 31 back to back, each sampling row y - 8
+alone. Block row 0 stays at dy = 0, since its offsets of -8 lie outside the frame. ``prev_`` is
+offered at one beat a cycle from the start, so rows 16 to 23 of the ``prev_`` frame that pairs with
+the untracked frame wait for exactly those slots.
+
+Once ``out_`` takes beat 54 + r mod 8 of row r, counted from the session start, the bench stalls it
+for 96 cycles. The warp then holds the row's last beats for longer than a ``prev_`` row takes to
+arrive, so a slot that is freed before the last pixel launches is overwritten under the reads that
+are still due. On the RTL as it stands a stall after beat 56, 57 or 58 leaves those reads waiting,
+and the walk over eight beats allows for a few cycles more or less in the output path. With stalls
+of 64 cycles the early slot of *Checks seen to fail* went unseen. Rows stay timed, with the stalled
+cycles taken off, and the frame-end probes are left out because a stall could cover their hold.
 
 Checks
 ------
@@ -360,6 +389,14 @@ committed RTL and bench were not changed for it, and the faults are not part of 
   A copy of the bench with a ``ref_`` lead of nine rows instead of eight ends every oneengine frame on
   that RTL bit-exact and within its bound, failing on the ``prev_`` check alone. So the hang comes from
   the late slot and not from the bench's engine.
+
+- ``prev_`` slot a few cycles early: a copy of ``rtl/spf_warp_queue.sv`` whose ``row_launched`` takes
+  ``row_end_q[0]`` inverted, so the sequencer frees row y - 9 at the launch of the second-to-last beat
+  of row y - 1. This mutant survived every run before the prevreuse session. ``test=still_dyclamp``
+  now fails in that session alone, with 6 mismatching beats, the last one to three beats of frame 1
+  rows 26 to 28, and the other eleven runs pass::
+
+     MISMATCH frame 1 row 26 beat 61 (out beat 3773, cycle 748360): got tuser 0 tlast 0 tdata 7b8596aa, expected tuser 0 tlast 0 tdata 5690b0b2
 
 Known weaknesses
 ----------------

@@ -563,6 +563,35 @@ def case_prevslot():
     return session, check
 
 
+def case_prevreuse():
+    # Block row 1 moves by dy = -8 (block row 0 can't leave the frame and stays at dy = 0), so output
+    # rows 24 to 31 of frame 1 sample persisted row y - 8 alone, the row whose slot the start of row
+    # y + 1 frees. Frame 2 is untracked and quick to run, and its prev_ rows 16 to 23 wait for those
+    # slots while frame 1 drains.
+    rng = np.random.default_rng(2626)
+    rows = 32
+    blocks = rows // 16
+    scene = SpeckleScene(rng, rows)
+    first = scene.image(0.0, 0.0, decorrelation=0)
+    target = np.zeros((blocks, 16, 2), dtype=np.int64)
+    for by in range(blocks):
+        for bx in range(16):
+            target[by, bx] = feasible((0, -8), bx, by, blocks)
+    frames = [first, block_copy(first, target, rng, noise=2.0), scene.image(0.0, 0.0, decorrelation=0.08)]
+    words = [setting(rows), setting(rows), setting(rows, track_en=False)]
+    session = dma_session(frames, words, plausible_table())
+
+    def check(result):
+        starts = [frame["start"] for frame in result["frames"]]
+        require(starts == [True, False, False], f"prevreuse: start frames {starts}")
+        field = result["frames"][1]["field"]
+        expect_vectors(field, target, label="prevreuse")
+        _, qy = model.field_quarter(field, rows)
+        require(np.all(qy[24:] == -32), "prevreuse: rows 24 to 31 do not reach the upper clamp")
+        require(not np.any(result["frames"][2]["field"]), "prevreuse: the untracked frame has vectors")
+    return session, check
+
+
 def case_oneengine():
     # The bench sends these streams as a frame store with one engine for ref_ and prev_ would, ref_ row
     # r only once prev_ has taken row r - 8.
@@ -717,6 +746,7 @@ CASES = {
     "prevlag": case_prevlag,
     "prevslot": case_prevslot,
     "oneengine": case_oneengine,
+    "prevreuse": case_prevreuse,
     "count": case_count,
     "reflag": case_reflag,
     "tablewrite": case_tablewrite,

@@ -14,6 +14,8 @@ module spf_tb;
   localparam int  BLOCK_LIMIT = 4500;     // cycles a block, the specification's throughput
   localparam int  SWEEP_BEAT = 48;        // first beat of a row at which a swept stall starts
   localparam int  SWEEP_CYCLES = 7;       // shortest swept stall
+  localparam int  END_STALL_BEAT = 54;    // first beat of a row after which a row-end stall starts
+  localparam int  END_STALL_CYCLES = 96;  // row-end stall, longer than a prev_ row at one beat a cycle
   localparam int  BLEND_LEAD = 6;         // edges from pixel 0's table read to its beat's transfer
   localparam int  SLOT_CYCLES = 16;       // a beat whose slot is free is taken within this
   localparam int  HOLD_LIMIT = 72000;     // one block-row step, 16 x 4,500 cycles
@@ -40,6 +42,7 @@ module spf_tb;
   int     idle_percent;
   int     stall_percent;
   logic   stall_sweep;                  // one out_ stall a row, walked over the row end
+  logic   end_stalls;                   // one long out_ stall a row, next to the row end
   int     sweep_session;                // session that runs with swept stalls alone
   int     gap_cycles;
   logic   print_figure;
@@ -628,6 +631,15 @@ module spf_tb;
       if (stall_sweep && out_tvalid && out_tready && !clk_quiet
           && out_index % 64 == SWEEP_BEAT + (out_index / 128) % 16)
         stall_left <= SWEEP_CYCLES + (out_index / 64) % 2;
+
+      // Row-end stalls
+      // Row r of the session stalls for END_STALL_CYCLES from the edge that takes its beat
+      // END_STALL_BEAT + r mod 8, so that the warp holds the row's last beats for longer than a prev_ row
+      // takes to arrive. A prev_ slot freed before the row's last pixel launches then takes new words
+      // under the reads still due.
+      if (end_stalls && out_tvalid && out_tready && !clk_quiet
+          && out_index % 64 == END_STALL_BEAT + (out_index / 64) % 8)
+        stall_left <= END_STALL_CYCLES;
     end
     out_tready <= stall_left == 0 && !holding;
   end
@@ -904,8 +916,8 @@ module spf_tb;
     return side;
   endfunction
 
-  assign hold_timed = idle_percent == 0 && stall_percent == 0 && !stall_sweep && !prev_paced && !ref_lagging
-                      && gap_cycles == 0 && !long_hold_seen;
+  assign hold_timed = idle_percent == 0 && stall_percent == 0 && !stall_sweep && !end_stalls && !prev_paced
+                      && !ref_lagging && gap_cycles == 0 && !long_hold_seen;
 
   always @(posedge clk) begin
     logic free;
@@ -1238,6 +1250,7 @@ module spf_tb;
       cases = "tests/cases";
     case_name = name;
     prev_paced = name == "prevlag";
+    end_stalls = name == "prevreuse";
     one_engine = name == "oneengine";
     directory = {cases, "/", name, "/"};
     foreach (out_beats[i])
@@ -1408,8 +1421,8 @@ module spf_tb;
     end
     check_motion_words(name);
 
-    // The readiness sessions keep out_tready high throughout
-    frame_end_probes = !print_figure && !table_session && name != "prevslot" && !one_engine;
+    // The readiness sessions keep out_tready high throughout, and a row-end stall would cover a probe's hold
+    frame_end_probes = !print_figure && !table_session && name != "prevslot" && !one_engine && !end_stalls;
     long_hold_seen = 1'b0;
     if (test_name == "heights")
       session_cycles += HOLD_LIMIT;
@@ -2235,6 +2248,7 @@ module spf_tb;
     ref_held = 1'b0;
     ref_lagging = 1'b0;
     one_engine = 1'b0;
+    end_stalls = 1'b0;
     abort_armed = 1'b0;
     abort_at = 0;
     expect_b = 1'b0;
@@ -2295,7 +2309,7 @@ module spf_tb;
         session_cases = '{"single", "gap"};
         gap_cycles = 3000;
       end
-      "still_dyclamp": session_cases = '{"still", "dyclamp"};
+      "still_dyclamp": session_cases = '{"still", "dyclamp", "prevreuse"};
       "negcorr_flat": session_cases = '{"negcorr", "faint"};
       default: begin
         $display("ERROR unknown run %s", test_name);
