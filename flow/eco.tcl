@@ -63,10 +63,12 @@ report_worst_slack -min
 # GATED BRANCHES ON THE ROUTED TREE
 # A branch whose registers routing moved more than 0.14 ns from the mean of clk gets a tap of the
 # right latency (flow/clock_align.tcl), so that the skew stays within 0.28 ns where the routed tree's
-# free registers allow; repair below then times the moved branches.
+# free registers allow; repair below then times the moved branches. Taps are sought within 800 um,
+# because the normalizer slots of lanes 1 to 4 sat 0.3 ns early with no tap of the right latency
+# within 400 um.
 source $::env(SPF_ROOT)/flow/clock_align.tcl
 ::spf_align::report_spread "Clock tree as routed"
-utl::report "Moved [::spf_align::align clk 0.28 400.0] clock gate taps on the routed tree."
+utl::report "Moved [::spf_align::align clk 0.28 800.0] clock gate taps on the routed tree."
 
 # LONG CLOCK LEAVES
 # A register placed far from the rest of its gated branch missed the 150 ps clock slew at the end of
