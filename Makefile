@@ -232,16 +232,18 @@ signoff: $(STAMPS)/eco.done
 # HAND-OFF VIEWS
 # GDS, LEF with antenna data, Liberty of both modes at both corners, netlists, SPEF, SDC of both modes
 # and the slice script, from the final database into the build folder. The hand-off is done once every
-# view reads back.
+# view reads back, and the netlist's timing with the hand-off SDC agrees with sign-off's run on the same
+# database (SIGNOFF_OUT, written by make signoff).
 HANDOFF = $(WORK)/handoff
 HANDOFF_RUN = ODB=$(FINAL_ODB) OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 	openroad -threads $(NUM_CORES) -exit -no_init -no_splash
+SIGNOFF_OUT ?= $(ROOT)/build/signoff/spf
 
 .PHONY: handoff handoff-views read-views
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views
-	scripts/read_views.sh $(HANDOFF)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/read_views.sh $(HANDOFF)
 
 handoff-views:
 	rm -rf $(HANDOFF)
@@ -256,7 +258,7 @@ handoff-views:
 	MODE=shift CORNER=fast $(HANDOFF_RUN) flow/handoff_model.tcl
 
 read-views:
-	scripts/read_views.sh $(HANDOFF)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/read_views.sh $(HANDOFF)
 
 # One set of hand-off views against another, both folders under the build folder, for example
 # make view-compare VIEW_BASE=handoff_a VIEW_NEW=handoff: LEF, slice script, SDC lines, and the largest

@@ -51,8 +51,22 @@ if {[string match "*at_mean_arrival*" $text] || [string match "*mean_clock_arriv
   utl::error FLW 974 "constraints/$mode.sdc still calls the clock arrival helper."
 }
 
+# SRAM CLOCK PINS
+# The copy leaves out the pre-tree latency of the SRAM clock pins with its comment, because a chip's
+# STA never sets ::clock_tree_built, and the -0.8 ns on the pin would override its propagated arrival.
+# Sign-off reads the project's SDC after setting ::clock_tree_built to 1 in its own session (its
+# helper only reads the variable), and drops any latency that an SDC sets on a pin.
+set latency {(?:\n#[^\n]*)*\nif \{!\[info exists ::clock_tree_built\][^\n]*\{\n(?:[^\}\n][^\n]*\n)*\}\n}
+if {[regsub -all -- $latency $text {} text] != 1} {
+  utl::error FLW 975 "constraints/$mode.sdc does not hold the pre-tree SRAM clock latency block once."
+}
+if {[string match "*clock_tree_built*" $text] || [string match "*set_clock_latency*" $text]} {
+  utl::error FLW 976 "The copy of constraints/$mode.sdc still sets a clock latency."
+}
+
 set file [open $out/spf_$mode.sdc w]
 puts $file "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc."
+puts $file "# Clocks are to be propagated, the SRAM clock pins included."
 puts $file "set ::env(SIGNOFF_MODE) $mode"
 puts -nonewline $file $text
 close $file

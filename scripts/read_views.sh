@@ -294,14 +294,84 @@ for mode in func shift; do
   fi
 done
 
+# SIGN-OFF FIGURES
+# The worst setup and hold of each mode at the slow and fast corners come from the report of signoff
+# run signoff/spf.toml on the same database, which make signoff writes to build/signoff/spf. Its own
+# extraction must equal the hand-off SPEF but for the date line, so that both time the same wires.
+# The typical corner has no hand-off SPEF and is not compared.
+signoff_out=$(realpath -m "${SIGNOFF_OUT:-$root/build/signoff/spf}")
+session signoff_figures 600 '^$' "$python" - "$signoff_out" "$views" "$work/signoff_figures" << 'PYTHON'
+import json
+import math
+import sys
+
+out, views, figures = sys.argv[1:]
+corners = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+try:
+    report = json.load(open(out + "/report.json"))
+except (OSError, ValueError) as error:
+    sys.exit("FAIL signoff_figures: no readable sign-off report in %s: %s" % (out, error))
+if report.get("name") != "spf" or report.get("top") != "spf":
+    sys.exit("FAIL signoff_figures: %s/report.json is of %s, not of signoff/spf.toml" % (out, report.get("name")))
+rows = []
+for mode in ("func", "shift"):
+    for corner, name in corners.items():
+        values = []
+        for check in ("setup", "hold"):
+            key = "%s_slack_%s_%s_ns" % (check, mode, name)
+            value = report.get("figures", {}).get(key)
+            if not isinstance(value, (int, float)) or not math.isfinite(value):
+                sys.exit("FAIL signoff_figures: %s/report.json gives no figure %s (%r)" % (out, key, value))
+            values.append(repr(float(value)))
+        rows.append(" ".join([mode, corner] + values))
+
+
+def body(path):
+    with open(path, "rb") as file:
+        for line in file:
+            if not line.startswith(b"*DATE "):
+                yield line
+
+
+for corner, name in corners.items():
+    own, theirs = views + "/spf_%s.spef" % name, out + "/parasitics/%s.spef" % name
+    try:
+        same = all(mine == other for mine, other in zip(body(own), body(theirs), strict=True))
+    except ValueError:
+        same = False
+    except OSError as error:
+        sys.exit("FAIL signoff_figures: %s" % error)
+    if not same:
+        sys.exit("FAIL signoff_figures: spf_%s.spef is not sign-off's extraction %s" % (name, theirs))
+open(figures, "w").write("\n".join(rows) + "\n")
+print("PASS signoff_figures: %d figures from %s/report.json (verdict %s), both SPEFs equal sign-off's but for the date"
+      % (2 * len(rows), out, report.get("verdict")))
+PYTHON
+
 # NETLISTS, PARASITICS AND CONSTRAINTS
-# The slow corner reads the functional constraints and the fast one those of scan shift.
-if present netlist_slow spf.v spf_slow_1p08V_125C.spef spf_func.sdc; then
-  sta_session netlist_slow netlist '^$' CORNER=slow
-fi
-if present netlist_fast spf.v spf_fast_1p32V_m40C.spef spf_shift.sdc; then
-  sta_session netlist_fast netlist '^$' CORNER=fast
-fi
+# Each mode is timed at each corner in a session of its own, since with both corners loaded the fast
+# corner got the slow one's delays. Netlist, SPEF and timer settings are sign-off's, so paths inside
+# the block agree to its six decimals. Port budgets, however, count from the one register that the
+# hand-off SDC names for both corners, where sign-off takes the register nearest the mean arrival at
+# each corner. On the layout of revision 1 their arrivals differed by up to 0.73 ps, so the worst
+# slacks, and each endpoint's slack in sign-off's timing facts (timing/MODE/CORNER/sta.tsv), must
+# agree within 0.005 ns. That is far below the 1.2 to 2.2 ns by which an ideal SRAM clock latency
+# moves the SRAM paths.
+for mode in func shift; do
+  for corner in slow fast; do
+    case $corner in
+      slow) name=slow_1p08V_125C ;;
+      fast) name=fast_1p32V_m40C ;;
+    esac
+    read -r setup hold < <(awk -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner { print $3, $4 }' \
+      "$work/signoff_figures" 2> /dev/null)
+    if present "netlist_${mode}_$corner" spf.v "spf_$name.spef" "spf_$mode.sdc"; then
+      sta_session "netlist_${mode}_$corner" netlist '^$' MODE=$mode CORNER=$corner \
+        SIGNOFF_SETUP="${setup:-}" SIGNOFF_HOLD="${hold:-}" SIGNOFF_FACTS="$signoff_out/timing/$mode/$name/sta.tsv" \
+        TOLERANCE=0.005
+    fi
+  done
+done
 
 # The kit's Liberty has no supply pins, so every supply connection of a cell or an SRAM is reported.
 if present power spf_power.v; then

@@ -5,7 +5,7 @@ set view $::env(VIEW)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set corners {slow {slow_1p08V_125C slow_1p08V_125C func} fast {fast_1p32V_m40C fast_1p32V_m55C shift}}
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 set faults {}
 
 proc fault {message} {
@@ -238,8 +238,9 @@ switch $view {
     # NETLIST, PARASITICS AND CONSTRAINTS
     # The SPEF must match the netlist without a warning and annotate every net that has a load,
     # and the SDC must read without the sign-off command's helper.
+    set mode $::env(MODE)
     set corner $::env(CORNER)
-    lassign [dict get $corners $corner] cell_corner sram_corner mode
+    lassign [dict get $corners $corner] cell_corner
     read_cell_libraries $corner
     read_verilog $views/spf.v
     link_design spf
@@ -277,8 +278,90 @@ switch $view {
     if {$clocks ne {axil_clk clk}} {
       fault "spf_$mode.sdc defines the clocks {$clocks}"
     }
-    finish netlist_$corner "[llength [get_cells *]] instances, [llength $srams] SRAMs,\
-      [llength $ports] ports, spf_$cell_corner.spef annotates every loaded net, spf_$mode.sdc read"
+
+    # SLACK AGAINST SIGN-OFF
+    # The timer checks recovery, removal and clock gating as sign-off's does. The worst setup and hold
+    # must agree with sign-off's figures of this mode and corner within TOLERANCE ns.
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
+    set slacks {}
+    foreach {side check} {max setup min hold} {
+      set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+      set figure $::env(SIGNOFF_[string toupper $check])
+      if {![string is double -strict $figure]} {
+        fault "no sign-off figure of $check slack in $mode at $corner to compare with"
+        continue
+      }
+      if {abs($slack - $figure) > $::env(TOLERANCE)} {
+        fault [format "worst %s slack %.6f ns, sign-off's %.6f ns" $check $slack $figure]
+      }
+      lappend slacks [format "%s %.6f ns against sign-off's %.6f" $check $slack $figure]
+    }
+
+    # EVERY ENDPOINT AGAINST SIGN-OFF
+    # The SRAM paths need not hold the worst slack of the block, so a latency on their clock pins can
+    # leave both figures as they are. Each endpoint's worst setup and hold is therefore held to the
+    # slack that sign-off lists for it in its timing facts.
+    set listed [dict create]
+    if {[catch {open $::env(SIGNOFF_FACTS)} file]} {
+      fault "no sign-off timing facts: $file"
+    } else {
+      while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "slack"} continue
+        lassign $fields - side role port value end
+        if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $value]} {
+          fault "unparsed line of $::env(SIGNOFF_FACTS): $line"
+          break
+        }
+        set key [list [dict get {max setup min hold} $side] [string map {\\ {}} $end]]
+        if {![dict exists $listed $key] || $value < [dict get $listed $key]} {
+          dict set listed $key $value
+        }
+      }
+      close $file
+    }
+    set timed [dict create]
+    foreach {side check} {max setup min hold} {
+      foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+        set key [list $check [string map {\\ {}} [get_full_name [$end pin]]]]
+        set value [sta::time_sta_ui [$end slack]]
+        if {![dict exists $timed $key] || $value < [dict get $timed $key]} {
+          dict set timed $key $value
+        }
+      }
+    }
+    set apart {}
+    set largest 0.0
+    dict for {key value} $timed {
+      if {![dict exists $listed $key]} {
+        lappend apart "[lindex $key 1] ([lindex $key 0]) is timed here and not by sign-off"
+        continue
+      }
+      set difference [expr {$value - [dict get $listed $key]}]
+      set largest [expr {max($largest, abs($difference))}]
+      if {abs($difference) > $::env(TOLERANCE)} {
+        lappend apart [format "%s (%s) %.6f ns, sign-off's %.6f ns" {*}[lreverse $key] $value \
+          [dict get $listed $key]]
+      }
+    }
+    dict for {key value} $listed {
+      if {![dict exists $timed $key]} {
+        lappend apart "[lindex $key 1] ([lindex $key 0]) is timed by sign-off and not here"
+      }
+    }
+    if {![dict size $listed] || ![dict size $timed]} {
+      fault "endpoints timed: [dict size $timed] here, [dict size $listed] by sign-off"
+    } elseif {[llength $apart]} {
+      foreach line [lrange [lsort -dictionary $apart] 0 4] {
+        puts "  $line"
+      }
+      fault "[llength $apart] of [dict size $timed] endpoint checks differ from sign-off's, such as [lindex [lsort -dictionary $apart] 0]"
+    }
+    lappend slacks [format "%d endpoint checks within %.6f ns of sign-off's" [dict size $timed] $largest]
+    finish netlist_${mode}_$corner "[llength [get_cells *]] instances, [llength $srams] SRAMs,\
+      [llength $ports] ports, spf_$cell_corner.spef annotates every loaded net, spf_$mode.sdc read,\
+      worst [join $slacks {, }]"
   }
 
   power {

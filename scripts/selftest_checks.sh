@@ -330,6 +330,18 @@ if inputs "$name" "$slow_model" scripts/read_views.sh; then
   fi
 fi
 
+# The functional SDC with the SRAM clock pins' pre-tree latency, as the hand-off once wrote it
+name="read_views.sh with the SRAM clock latency in the functional SDC"
+if inputs "$name" "$handoff/spf_func.sdc" scripts/read_views.sh; then
+  handoff_copy "$work/handoff_latency" spf_func.sdc
+  { cat "$handoff/spf_func.sdc"; echo "set_clock_latency -0.8 [get_pins -hierarchical *u_macro/A_CLK]"; } \
+    > "$work/handoff_latency/spf_func.sdc"
+  READ_VIEWS_WORK=$work/handoff_latency_read expect "$name" 1200 "$work/read_views_latency.log" \
+    '^FAIL netlist_func_slow: .*endpoint checks differ from sign-off
+^READ VIEWS FAILED' \
+    scripts/read_views.sh "$work/handoff_latency"
+fi
+
 seconds=$(( $(date +%s) - start ))
 if [ $missed -ne 0 ]; then
   echo "SELFTEST FAIL: $missed of $checks checks missed their bad input or could not run, in $seconds s"
