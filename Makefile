@@ -119,7 +119,7 @@ SIGNOFF_J ?= 8
 PYTHON_EXE ?= python3
 
 .PHONY: model-check bench mutants coverage lanes-check frame384 fourstate ci check-final \
-	scan-shift clock-report layout-report size-report own-checks signoff picture selftest-checks eco
+	scan-shift clock-report layout-report size-report own-checks signoff picture selftest-checks eco patch
 
 model-check:
 	python3 scripts/model_selftest.py
@@ -158,6 +158,18 @@ $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	rm -f $(ECO_REPORTS)/6_signoff_view.rpt
 	ODB=$(ECO_RESULTS)/6_final.odb WORK_DIR=$(ECO_RESULTS) OUT=$(ECO_REPORTS)/6_signoff_view.tsv \
 	  PATHS=$(ECO_REPORTS)/6_signoff_view.rpt $(SIGNOFF_VIEW) > $(WORK)/logs/ihp-sg13g2/spf/eco/6_signoff_view.log
+	touch $@
+
+# GDS PATCHES
+# Metal patches on the final GDS for the notches that the kit's deck finds and the detailed router's
+# rules leave out, one row each in flow/drc_patches.csv, written for the database that make builds
+# from this checkout. The patch stage fails when a patch does not land on exactly one polygon.
+$(eval $(call content_stamp,patch,flow/gds_patch.py flow/drc_patches.csv,))
+
+patch: $(STAMPS)/patch.done
+
+$(STAMPS)/patch.done: $(STAMPS)/eco.done $(STAMPS)/patch.sha
+	$(PYTHON_EXE) flow/gds_patch.py $(ECO_RESULTS)/6_1_merged.gds flow/drc_patches.csv $(ECO_RESULTS)/6_final.gds
 	touch $@
 
 # FINAL DATABASE CHECKS
@@ -223,7 +235,7 @@ own-checks:
 	echo "OWN CHECKS PASS"
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
-signoff: $(STAMPS)/eco.done
+signoff: $(STAMPS)/patch.done
 	@status=0; \
 	signoff run signoff/spf.toml -D flow=$(notdir $(BUILD)) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
