@@ -188,14 +188,14 @@ access while gated, enable timing, hold at the gates, the SRAM clock lead and ``
      - medium
      - the skid buffer is pointer-addressed, and its pointers, credits and ``out_tvalid`` stay on the
        free clock
-     - bench ``stalls``, ``make trace-compare``
+     - bench ``stalls``, ``scripts/trace_compare.sh`` (run at d9a4520)
    * - G6
      - Port ready and valid flops behind a gate would clear one edge later than the reset takes
        effect, and a gated ``bvalid`` would never clear.
      - low
      - the port handshake flops of the CSR slave and ``out_tvalid`` stay on the free clock, and every
        enable's reset is the unit's own reset flop
-     - bench ``reset_axil``, ``reset_clk``, ``make trace-compare``
+     - bench ``reset_axil``, ``reset_clk``, ``scripts/trace_compare.sh`` (run at d9a4520)
    * - G7
      - The plan's figures mix sign-off's table with the Liberty: ``axil_clk`` flops run at half rate,
        a closed flop still reads 0.63 uW, and the cell's clock pin energy is about 2.5 uW a flop.
@@ -218,7 +218,8 @@ access while gated, enable timing, hold at the gates, the SRAM clock lead and ``
 Revision 1: frame motion
 ------------------------
 
-Release 1.3 adds the ``MOTION`` register by an ECO (specification, *Frame motion*). The change was
+Release 1.3 added the ``MOTION`` register by an ECO, and release 1.4 lays it out with the rest of the
+RTL (specification, *Frame motion*). The change was
 reviewed from the requirements and its specification alone, with the cases of a start frame and a
 height change, ``TRACK_EN`` toggled between frames, a read in the cycle in which ``MOTION`` changes and
 after each reset, ``rst_n`` alone in mid-frame, the new registers behind their clock gates, scan shift,
@@ -242,24 +243,25 @@ the ``clk`` to ``axil_clk`` read path, the queue's depth and the sums' range.
      - none needed in the RTL: a start or untracked block row starts only once the rows-done count
        has caught up, so vector writes reach the store in block order. The specification now states
        this order as part of *Frame motion*.
-     - patched bench ``enables`` and ``heights`` (``MOTION`` against the model at every frame end)
+     - bench ``enables`` and ``heights`` (``MOTION`` against the model at every frame end)
    * - M2
      - ``rst_n`` falls; the unit reset rises at the third edge. The specification did not say which
        read first returns 0, and the synchronous clear of ``MOTION`` lands one edge later.
      - medium
      - ``MOTION`` is masked by the unit reset as ``FRAME_COUNT`` is; the table of *Frame motion* gives
        the first read that returns 0
-     - patched bench ``reset_clk`` (reads around the reset edges)
+     - bench ``reset_clk`` (reads around the reset edges)
    * - M3
      - The ECO adds 148 ``clk`` registers. Stitched where they are placed, one chain would be 148
        flops longer than the rest; left out of scan, the shift check would still pass.
      - medium
-     - the ECO shares them out over chains 0 to 6, 21 or 22 each, and hangs them on new leaves of the
-       branches that the specification names
-     - own check ``make scan-shift VARIANT=motion``, sign-off timing and skew of the ECO database
+     - the ECO of release 1.3 shared them out over chains 0 to 6, and from release 1.4 the flow
+       stitches them with every other register
+     - own checks ``make scan-shift`` and ``make check-final`` (chain lengths), sign-off timing and
+       skew
    * - M4
      - The revision note said that nothing changes in any other register, while ``CONFIG`` bits 15:8
        read 1.
      - low
      - reworded: revision 1 adds ``MOTION`` and sets ``REVISION``
-     - patched bench ``csr``; ``make trace-compare`` (only ``CONFIG`` bits 15:8 differ)
+     - bench ``csr`` (``CONFIG`` = 0x10D)

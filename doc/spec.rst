@@ -282,11 +282,8 @@ gate of the design covers together, so they are clocked from the free ``clk`` tr
 load only on vector writes, under the vector store's write gate. ``MOTION`` and the read pointer load on
 the output's frame end and on the reset, under the status gate, whose enable holds both.
 
-The ECO of release 1.3 adds these 148 registers to release 1.2's layout. Each group of at most eight
-gets a new leaf buffer of its branch's own kind, on the branch's existing leaf level, so that it sits as
-many buffers below the root as its neighbours. All are scan flops on ``clk``, shared out over chains 0
-to 6, 21 or 22 to a chain, so that those chains stay within one flop of each other (1,141 or 1,142
-flops), and chain 7 is unchanged.
+The 148 registers are scan flops on ``clk`` like every other, and the flow stitches them into chains
+0 to 6 and hangs them on the leaves of their branches as it does the rest.
 
 Tracking
 --------
@@ -1159,84 +1156,3 @@ busy cycle, and the frame queue one flop that opens its gate in the cycle after 
 
 In all, 40 new gates carry about 4,200 flops, and 54 gates with the lanes and the blend carry about
 6,700 of the 8,440.
-
-Spare cells
------------
-
-Release 1.4 fixes the base layers. From then on a change of function must be made in metal, so the
-layout carries clusters of unused cells that such a change can wire up. ``scripts/spare_plan.py``
-derives the plan below and writes it to ``eco/spare_clusters.csv`` and ``eco/spare_cells.csv``, which
-the ECO and ``make spare-check`` read.
-
-Content
-~~~~~~~
-
-The content follows the cells that revision 1's change used, where o21ai, a21oi, nand2, inverters
-and reset flops made up most of its 862 cells, and the usual needs of a metal fix: an inverter or buffer
-to repair a polarity or a drive, a two-input gate to add a term, and a flop to add a state bit.
-
-==================  ================  =====  =====================
-kind                cell              count  inputs
-==================  ================  =====  =====================
-inverter            sg13g2_inv_2      2      1
-buffer              sg13g2_buf_2      1      1
-strong buffer       sg13g2_buf_8      1      1
-NAND2               sg13g2_nand2_1    2      2
-NOR2                sg13g2_nor2_1     2      2
-AND2                sg13g2_and2_1     1      2
-OR2                 sg13g2_or2_1      1      2
-XOR2                sg13g2_xor2_1     1      2
-XNOR2               sg13g2_xnor2_1    1      2
-MUX2                sg13g2_mux2_1     1      3
-AOI21               sg13g2_a21oi_1    2      3
-OAI21               sg13g2_o21ai_1    2      3
-scan flop, reset    sg13g2_sdfrbpq_1  2      5
-tie low             sg13g2_tielo      6
-==================  ================  =====  =====================
-
-A cluster holds 19 spare cells with 45 inputs. Every input, the flops' clock and reset pins included,
-is tied low by one of the cluster's six tie cells, at most eight pins to a tie, and every output is
-left open. A spare gate therefore draws only leakage, and a spare flop is held in reset with its
-output at 0. Spares and their tie cells are marked dont_touch and named ``spare_cNN_<kind>_<i>`` and
-``spare_cNN_tie_<i>``.
-
-Grid
-~~~~
-
-A later change must reach a cluster within the time that one fix can afford. We give a change 10% of
-the 8.695 ns cycle at the slow corner for its detour to a spare and back. The spare gate takes about
-0.3 ns of that, and the rest is wire driven by an x1 output, which costs 4.3 ps/fF at the slow corner,
-or 0.70 ps/um at the extracted 0.162 fF/um of a signal wire. That allows 780 um out and back, so a
-register may lie up to 390 um from a cluster. The grid keeps every point of the standard-cell area
-within 270 um (Manhattan) of a cluster centre, and the check on the database allows 300 um, which
-leaves room for a cluster's spread in legalisation and for the router's detours.
-
-The standard-cell area is the middle band between the SRAM rows' halos (230 to 764 um) across the
-core, the south-west region west of ref0, and the north-east region east of cur1. The band takes two
-rows of 15 clusters at 363.65 and 630.49 um, 262.75 um apart, the south-west region five clusters in
-one row and the north-east region three. The 38 clusters give 722 spares and 228 tie cells, 950 cells
-in all or 1.5% of release 1.3's 62,631 placed cells (fill and antenna diodes not counted), and no
-point of the area lies more than 263 um from a cluster centre.
-
-Taking a spare flop
-~~~~~~~~~~~~~~~~~~~
-
-Until a change takes it, a spare flop keeps its clock pin tied and sits on no scan chain. A clock pin
-on the tree would load a leaf, and the tree's leaves and branches stand at the kit's fanout limit of
-eight, so every spare flop on the tree would need a leaf buffer of its own in the base layers and would
-draw clock power for nothing. On a chain it would lengthen the chain and change every test pattern,
-for a flop that holds no state. A change that takes a spare flop:
-
-* clocks it from a leaf with fewer than eight loads, of the gated branch whose enable covers every
-  load condition of the new register, or of the free ``clk`` or ``axil_clk`` tree where none does;
-* takes its scan enable from a net of the ``scan_en`` tree with fewer than eight loads;
-* splices it into a chain of its own clock, one of chains 0 to 6 for ``clk`` and chain 7 for
-  ``axil_clk``, never next to a reset synchronizer;
-* and lists it in ``eco/spare_used.txt``.
-
-``make spare-check`` reports, for each cluster, the nearest leaf with a free load slot for each gated
-branch and for both free trees, and the nearest ``scan_en`` net with room. Many gated branches have no
-leaf with room at all, the lanes' slot gates among them. A change that clocks a spare flop on such a
-branch uses one of the cluster's spare buffers as a new leaf, hung from the branch's gate output or a
-leaf parent with a free slot, so that the register still sits as many buffers below the root as its
-neighbours.

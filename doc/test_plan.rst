@@ -256,13 +256,13 @@ power       the activity of ``test=workload`` on the final netlist
 The draws of the mutant check, their survivors and what was done about them are in ``runs/mutants.rst``.
 The workload's throughput and activity are in ``runs/workload.rst``.
 
-Release 1.2 locked the testbench and its cases, and the prevlag case is the one change since then
-(*Lagging persisted stream*). A change of the RTL that must not change behaviour, such as the clock
-gates of release 1.2, is held to the RTL of release 1.1 by ``scripts/trace_compare.sh`` (``make
-trace-compare``). It runs the twelve bench runs on both RTLs, traces every output port with
-Verilator's own VCD and compares the traces change by change, and fails on the first port that
-differs. Its self-test delays ``out_tvalid`` by one cycle, which ten of the twelve bench runs alone
-do not catch.
+Release 1.2 locked the testbench and its cases. Since then the prevlag case (*Lagging persisted
+stream*), the revision 1 checks and the persisted readiness sessions (prevslot, oneengine and
+prevreuse) have been added. The clock gates of release 1.2, a change of the RTL that was not to change
+behaviour, were held to the RTL of release 1.1 by ``scripts/trace_compare.sh``, which traces every
+output port of the twelve bench runs on both RTLs and compares them change by change. It ran at
+a102ce1 and is outside the build since release 1.4, whose ``prev_`` mend changes when ``prev_tready``
+rises.
 
 Results
 -------
@@ -437,10 +437,9 @@ Known weaknesses
 Revision 1 bench
 ----------------
 
-Revision 1 adds ``MOTION`` and ``REVISION`` (*Interface*, Frame motion). Its bench is the same bench
-with the changes of ``eco/motion.patch``, which ``make motion-src`` applies to a copy in
-``build/motion_src``; ``make motion-bench`` runs it, and CI runs it after the base bench. The model
-writes ``motion.hex`` into every case, one word for each frame that completes, and the bench first
+Revision 1 adds ``MOTION`` and ``REVISION`` (*Interface*, Frame motion), and its checks are part of
+every bench run. Release 1.3 carried them in ``eco/motion.patch``, applied to a copy; from release
+1.4 they stand in the bench itself. The model writes ``motion.hex`` into every case, one word for each frame that completes, and the bench first
 checks each word against the sums of the case's ``field.hex`` (0 for start frames and frames with
 ``TRACK_EN`` = 0).
 
@@ -471,20 +470,6 @@ The check was seen to fail on bad input: a ``motion.hex`` word one too high fail
 with a matching ``field.hex`` fails at the register read, and copies of the bench that expect the
 change one edge early or late fail against the RTL.
 
-``make trace-compare`` runs the base bench on release 1.2's RTL (d9a4520) and on the patched RTL and
-compares every output port in every cycle. The one difference that it allows, and names in its
-output, is ``csr_rdata`` bits 15:8 from the edge that takes a read of ``CONFIG`` until the edge that
-takes the next read address. The base bench's own ``CONFIG`` expectation (revision 0) fails there in
-``test=csr`` and ``test=reset_axil``, and the comparison accepts those bench errors only when each is a
-``CONFIG`` read that differs in bits 15:8 alone. Its self-tests (``out_tvalid`` a cycle late, and
-``CONFIG`` bit 16 set) fail. The base bench reads 0x14 once, during the second frame of ``test=csr``,
-while ``MOTION`` is still 0, so the comparison says nothing about ``MOTION`` itself.
-
-In the sign-off run of the motion ECO's working build (``runs/motion_eco.rst``) the patched bench
-passed 12 of 12 runs (``bench_block_cycles`` 4,422, ``rtl_simulation_s`` 23.2), gate-level simulation
-24 of 24 items, coverage 100% of lines and 99.29% of branches, and the mutant draw 28 of 30 over all
-modules and 20 of 20 in control logic.
-
 Weaknesses of the revision 1 bench:
 
 - Both ``rst_n`` cuts in mid-frame come while ``MOTION`` is 0; a reset that clears a nonzero value is
@@ -492,6 +477,6 @@ Weaknesses of the revision 1 bench:
 - A frame's partial sum at a mid-frame ``rst_n`` is inferred from the specification, not seen at the
   pins, and the every-frame read rule is not applied to sessions that a reset cuts.
 - Runs with two probes read at B and B + 3 only.
-- The mutant draw of the patched RTL leaves ``u_motion.dx_magnitude[4]`` stuck at 0 in the sum. A
+- The mutant draw of the RTL leaves ``u_motion.dx_magnitude[4]`` stuck at 0 in the sum. A
   vector's \|dx\| is at most L = 10 at 21 lanes, so bit 4 of the magnitude is never set by an allowed
   input, and the mutant is equivalent there (``signoff/pending``).

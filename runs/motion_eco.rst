@@ -1,6 +1,9 @@
 Motion ECO: revision 1 on release 1.2's database
 ================================================
 
+Release 1.4 lays revision 1 out with the rest of the RTL, and the scripts of this ECO stay in ``eco/``
+and ``scripts/`` outside the build; they run at a102ce1.
+
 Revision 1 adds the read-only ``MOTION`` register at 0x14 and sets ``REVISION`` in ``CONFIG`` bits
 15:8 (specification, *Frame motion*; ``doc/interface.rst``). Release 1.2 (d9a4520) is frozen, so the
 change comes as an ECO: ``eco/motion.patch`` holds the RTL, model and bench changes, which ``make

@@ -49,6 +49,10 @@ motion ECO run 3                  eco      -0.82     -23.56    +0.041   0       
 motion ECO run 6, working build   eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
 motion ECO, release 1.3 run       eco      +0.033    0.00      +0.041   0         0     1,057,396     62,777  0acc531
 spare ECO, working build          eco      +0.143    0.00      +0.043   0         0     1,070,852     63,742  ed2d8a2
+relayout trial, routed            routed   -0.200    -0.23     +0.037   0         n/a   n/a           n/a     642c97a
+relayout trial, ECO               eco      +0.163    0.00      +0.044   0         n/a   1,055,705     62,585  642c97a
+release 1.4 run 1, routed         routed   -0.194    -3.03     +0.011   0         n/a   n/a           n/a     1e85b92
+release 1.4 run 1, ECO            eco      +0.098    0.00      +0.042   0         1     1,054,070     62,504  1e85b92
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 
 The release 1.3 run is the clean-clone ``make signoff`` of 0acc531 (``runs/signoff.rst``), confirmed
@@ -56,3 +60,8 @@ at a102ce1; its figures equal those of run 6 in the working build.
 
 The spare ECO row is the working build's database at ed2d8a2 (``runs/spare_cells.rst``), which no
 release run has built yet.
+
+The relayout trial is the new layout of revision 1 without the ``prev_`` slot mend, in a working build
+(``runs/relayout.rst``). Its ECO row is the flow's view of sign-off's extraction, and its own clock
+report failed on skew. Release 1.4 run 1 is the clean-clone ``make signoff`` of 1e85b92, timed by
+sign-off, whose only failure was the one M2.b notch that the GDS patch stage of f98fe88 fills.

@@ -1,7 +1,11 @@
 Spare ECO: spare cells and the motion logic's margin on release 1.3's database
 ================================================================================
 
-Release 1.4 is to fix the base layers, so release 1.3's database (a102ce1) gets the spare cells that a
+The spare ECO ran at e7d234f on release 1.3's database and was never released. Release 1.4 is a new
+layout without spare cells, and the ECO's scripts stay in ``eco/`` and ``scripts/`` outside the build
+(README). The plan below stood in the specification's *Spare cells* section at that commit.
+
+The ECO was to fix the base layers, so release 1.3's database (a102ce1) gets the spare cells that a
 later metal-only change needs, and the motion logic gets back the setup margin that release 1.2 had.
 The function does not change. ``eco/spare.tcl`` runs on release 1.3's final database as the flow
 variant ``spare`` (``make spare-eco``), and ``signoff/spf_spare.toml`` signs it off with the same
@@ -191,7 +195,7 @@ on no chain.
 
 ``make handoff VARIANT=spare`` read every view back, and ``make lef-compare`` found the spare ECO's
 LEF equal to release 1.2's. ``make view-compare VIEW_BASE=handoff_motion VIEW_NEW=handoff_spare`` sets
-it against release 1.3's hand-off (``doc/integration.rst``, *Release 1.4*).
+it against release 1.3's hand-off (``doc/integration.rst`` at e7d234f, *Release 1.4*).
 
 The layout, with each cluster and each stage buffer framed in red (``make spare-picture``):
 
