@@ -7,9 +7,8 @@ frame-store DMA on its south edge. AXI4-Lite, clocks, resets and scan enter at t
 gives the chip what it needs to place, supply, clock and test the block. The behaviour behind the ports
 is in *Interface* (doc/interface.rst) and the specification.
 
-The figures come from the release 1.2 database (the clean build of commit a69c690), and from its
-sign-off run, which reads SIGNOFF PASS (``runs/signoff.rst``), except where a section names release
-1.1.
+The figures come from the release 1.4 database, built by ``make signoff`` from an empty build folder
+(``runs/signoff.rst``), except where a section names an earlier release.
 
 Pins
 ----
@@ -48,10 +47,11 @@ pin shapes in all. The chip straps them on TopMetal2, which is the only layer it
 block. Metal1 to Metal5 and TopMetal1 belong to the block, and the abstract obstructs them over the
 whole die except at the pins.
 
-Static IR drop inside the block is 0.11% (1.27 mV) on VDD and 0.10% (1.17 mV) on VSS in release 1.2,
-computed by the sign-off run with ideal supplies at the 317 TopMetal1 pin shapes. The chip's own drop to
-those straps adds to it, and the two together must stay within the specification's 3% a rail. Power on
-the workload is 43.0 mW at the typical corner in the same run (65.5 mW in release 1.1). Its activity comes from a simulation without cell delays, so glitch power is left out.
+Static IR drop inside the block is at most 0.10% (1.24 mV) a rail in release 1.4, computed by the
+sign-off run with ideal supplies at the 317 TopMetal1 pin shapes. The chip's own drop to those straps
+adds to it, and the two together must stay within the specification's 3% a rail. Power on the
+workload is 43.2 mW at the typical corner in the same run (65.5 mW in release 1.1). Its activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -62,29 +62,29 @@ synchronous and none has a synchronizer, so the chip must deliver both pins in p
 the two trees are balanced to each other at the registers, and any skew between the two pins adds to
 the skew measured below.
 
-The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.2
+The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.4
 database, with sign-off's extraction at each corner.
 
 =============  ======  =========  ====================  =========
 clock          corner  registers  insertion delay, ns   mean, ns
 =============  ======  =========  ====================  =========
-``clk``        slow    7,842      1.890 to 2.193        2.023
-``axil_clk``   slow    609        2.047 to 2.140        2.100
-``clk``        fast    7,842      0.828 to 0.989        0.894
-``axil_clk``   fast    609        0.870 to 0.909        0.882
+``clk``        slow    7,990      1.923 to 2.227        2.070
+``axil_clk``   slow    609        2.077 to 2.261        2.141
+``clk``        fast    7,990      0.838 to 1.021        0.910
+``axil_clk``   fast    609        0.879 to 0.962        0.897
 =============  ======  =========  ====================  =========
 
-Over both trees the skew is 0.303 ns at the slow corner and 0.160 ns at the fast corner. The seven
+Over both trees the skew is 0.338 ns at the slow corner and 0.183 ns at the fast corner. The seven
 SRAM clock pins are fed from an earlier point of the ``clk`` tree, so that the SRAM inputs meet their
-hold time. In the same run they lead the registers that drive them by 0.67 to 0.99 ns at the slow
-corner and by 0.23 to 0.45 ns at the fast corner. The chip sees nothing of this at the pins.
+hold time. In the same run they lead the registers that drive them by 0.76 to 0.95 ns at the slow
+corner and by 0.28 to 0.43 ns at the fast corner. The chip sees nothing of this at the pins.
 
 Port budgets
 ------------
 
 The budgets are those of ``constraints/func.sdc``. They count from the mean clock arrival at the
 block's registers, not from the clock pin, so the chip's registers at the other end of a port are
-taken to be clocked in step with the block's registers (2.02 ns after the ``clk`` pin at the slow
+taken to be clocked in step with the block's registers (2.07 ns after the ``clk`` pin at the slow
 corner in the table above). The Liberty models carry the arcs as timed. Minimum delays are 0 ns
 throughout.
 
@@ -140,8 +140,8 @@ mode.
 ================  ============  =======
 chain             clock         flops
 ================  ============  =======
-0, 3              ``clk``       1,118
-1, 2, 4, 5, 6     ``clk``       1,119
+0, 1, 3, 5        ``clk``       1,141
+2, 4, 6           ``clk``       1,142
 7                 ``axil_clk``  609
 ================  ============  =======
 
@@ -182,7 +182,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database into ``build/flow/handoff`` and reads each
-of them back with ``scripts/read_views.sh``.
+of them back with ``scripts/read_views.sh``. It needs the sign-off run of the same database, which
+``make signoff`` writes into ``build/signoff/spf``.
 
 =====================================  ==============================================================
 view                                   contents
@@ -252,9 +253,9 @@ layers counts with its highest layer. A figure of 0 is written where the net has
 diffusion. The supply pins carry none.
 
 In the release 1.1 database (``make handoff`` at f08b968) the signal pins fell into these groups. In
-release 1.2 (``make handoff`` on the build of a69c690) the read-back found every signal pin with one
-gate area of 0 to 1.4508 um2 and one diffusion area of 0 to 10.077 um2, each equal to its net in
-``spf.v``; the groups were not counted again for release 1.2.
+release 1.4 the read-back found every signal pin with one gate area of 0 to 1.4508 um2 and one
+diffusion area of 0 to 8.0616 um2, each equal to its net in ``spf.v``; the groups were not counted
+again after release 1.1.
 
 =========  ==========================================  ==================  =======================
 pins       cells on the net                            gate area, um2      diffusion area, um2
@@ -289,97 +290,37 @@ Read-back
   setup, hold and clock-to-output arcs of both clocks, and the shift models the scan arcs of all eight
   chains. Every clock-to-output delay of a fast model must be below the slow model's on the same pin.
 * The LEF, the four models and ``spf.v`` must name the same signal ports.
+* ``spf_func.sdc`` and ``spf_shift.sdc`` are the constraints of the two modes as sign-off reads them,
+  without the pre-tree latency of the SRAM clock pins, so with clocks propagated every SRAM clock pin
+  is timed at its propagated arrival. ``spf.v`` is timed with each SPEF and SDC, one mode and corner a
+  session, and the worst setup and hold and the slack of every endpoint must agree within 0.005 ns with
+  the sign-off run of the same database (``SIGNOFF_OUT``). Both SPEF files must equal sign-off's
+  extraction but for the date. The tolerance covers the port budgets, which count from one reference
+  register at both corners, where sign-off picks the register nearest the mean arrival at each corner.
 
 ``scripts/selftest_checks.sh`` feeds it a truncated LEF, a LEF in which one pin has lost its antenna
-lines, and a fast shift model that carries the slow corner's delays, and each must fail. On the
-release database the views took 3.4 minutes with 4 threads and read back in 27 s with
-``READ VIEWS PASSED``.
-
-Revision 1
-----------
-
-Revision 1 (the motion ECO, ``runs/motion_eco.rst``) adds the ``MOTION`` register and the ``CONFIG``
-revision field to release 1.2's layout. No pin, pin shape, strap or obstruction moves, so the chip
-keeps release 1.2's abstract: ``make lef-compare`` checks that the ``spf.lef`` written by ``make
-handoff VARIANT=motion`` equals release 1.2's byte for byte. The slice script is unchanged, since no
-sliced register moves. Software tells the two designs apart by ``CONFIG`` bits 15:8 (0 in release
-1.2, 1 in revision 1).
-
-The chip team must take again the GDS, both netlists, both SPEF files, both SDC files and the four
-timing models. ``make view-compare`` (``scripts/view_compare.py``) sets the two hand-offs side by
-side; in the release 1.3 build (both hand-offs made there at a102ce1) it found:
-
-* LEF and slice script equal.
-* Each SDC file differs in two lines, the reference pins of the port budgets, which are the
-  registers nearest each clock's mean arrival and move with the new registers: ``clk`` counts from
-  ``u_outp.u_warp.u_field.upper_dx_q[4]_reg/CLK`` in place of
-  ``u_bufs.u_prev1_port.wdata_q[30]_reg/CLK``, and ``axil_clk`` from ``u_csr.table_q[7][0]_reg/CLK``
-  in place of ``u_csr.table_q[24][7]_reg/CLK``. Every budget and every other line is equal.
-* The timing models' arcs changed as below, each figure the largest change over every bit and table
-  entry, revision 1 minus release 1.2, in the functional models (the shift models give the same
-  figures, and the reset pins' shift arcs besides).
-
-======================================  =======================  ===================
-arc                                     slow, ns                 fast, ns
-======================================  =======================  ===================
-``csr_araddr`` setup to ``axil_clk``    +0.886                   +0.282
-``csr_araddr`` hold to ``axil_clk``     -0.539 to +0.215         -0.191 to +0.095
-``out_tvalid`` clock-to-output          +0.165                   +0.052
-``out_tdata`` clock-to-output           +0.161 (bit 22), other   +0.050
-                                        bits at most +0.028
-``csr_wdata`` setup to ``axil_clk``     -0.064 to +0.123         -0.020 to +0.039
-``scan_out`` clock-to-output            +0.076                   +0.030
-``scan_in`` setup and hold              within 0.067             within 0.027
-``csr_rvalid`` clock-to-output          -0.056                   -0.017
-every other arc of the stream and CSR   within 0.031             within 0.012
-ports
-``rst_n`` setup, shift models only      +0.435 to ``axil_clk``,  +0.153, +0.095
-                                        +0.322 to ``clk``
-======================================  =======================  ===================
-
-``csr_araddr`` now also selects ``MOTION`` and ``REVISION``: from the address the new decode runs to
-the read data registers. From ``csr_araddr[6]``, whose setup arc grew most, the worst path under the
-hand-off's functional constraints at the slow corner now ends at ``u_csr.rdata_q[10]`` with 3.24 ns
-of slack, against 4.17 ns (to ``u_csr.rdata_q[3]``) in release 1.2.
-``out_tvalid`` and ``out_tdata[22]`` come from port registers whose output nets also run about 1 mm
-to the next scan flop, in release 1.2 too: the motion ECO opened scan chain 4 on ``out_tvalid``'s net
-(998 um became 1,270 um, with four antenna diodes), and new wire beside ``out_tdata[22]``'s raised its
-capacitance from 136 to 163 fF at the same length. The other stream arcs move with the clock tree's
-latency, which the new leaves raise at the slow corner by 29 ps at ``out_tvalid``'s register and 24 ps
-at ``out_tdata[22]``'s. Every arc is inside the
-port budgets that sign-off holds it to.
+lines, a fast shift model that carries the slow corner's delays, and a functional SDC with the SRAM
+clock pins' -0.8 ns latency, and each must fail. On the release 1.4 database the views took 6.7
+minutes with 4 threads beside other runs, and the read-back passed with every endpoint within 1.1 ps
+of sign-off's (``READ VIEWS PASSED``).
 
 Release 1.4
 -----------
 
-The spare ECO (``runs/spare_cells.rst``) adds 38 clusters of spare cells and 15 buffers to release
-1.3's layout and changes no function. Pins, pin shapes, straps and obstructions stay, and ``make
-lef-compare`` finds the ``spf.lef`` of ``make handoff VARIANT=spare`` equal to release 1.2's, so the
-chip keeps its abstract. The slice script is unchanged.
-Software sees no difference, and ``CONFIG`` still reads revision 1.
+Release 1.4 is a new layout of the whole RTL, revision 1 included, from the same floorplan, pin plan
+and power grid. It frees the ``prev_`` slot by the specification's rule (*Interface*, Input
+readiness), which a DMA with one engine for ``ref_`` and ``prev_`` needs (Streams and the DMA). Software
+sees no other change, and ``CONFIG`` still reads revision 1. The GDS carries one metal patch of
+``flow/drc_patches.csv`` that the database and the DEF do not hold, a notch filled on a net's own
+wire, so the chip's LVS of the block takes the GDS with ``spf.v``.
 
-The chip team must take again the GDS, both netlists, both SPEF files, both SDC files and the four
-timing models, all of which the base layers change. ``make view-compare VIEW_BASE=handoff_motion
-VIEW_NEW=handoff_spare``, with both hand-offs made in the working build of the spare ECO, found:
-
-* LEF and slice script equal.
-* Each SDC file differs in one line: the ``clk`` port budgets count from
-  ``u_outp.u_warp.u_field.upper_dy_q[2]_reg/CLK`` in place of ``upper_dx_q[4]_reg/CLK``, the register
-  nearest the clock's mean arrival. Every budget is equal.
-* The timing models' arcs changed by at most the figures below, release 1.4 minus release 1.3. Every
-  other arc moved by 3 ps or less at the slow corner and 1 ps or less at the fast one.
-
-=========================================  ========  ========
-arc                                        slow, ns  fast, ns
-=========================================  ========  ========
-``csr_araddr`` hold to ``axil_clk``        -0.015    -0.005
-``csr_wdata`` setup to ``axil_clk``        +0.011    +0.003
-``csr_araddr`` setup to ``axil_clk``       +0.008    +0.003
-``out_tdata`` clock-to-output              -0.004    -0.001
-``rst_n`` setup to ``clk``, shift models   +0.046    -0.032 to +0.007
-``rst_n`` setup to ``axil_clk``, shift     +0.017    +0.005
-=========================================  ========  ========
-
-A later change of function is made in metal on the spare cells (specification, *Spare cells*). Such a
-change keeps the base layers and the LEF, and the chip team takes the metal layers of the GDS with
-the other views again.
+The chip team must take every view again. The pins, pin shapes, straps and outline are those of
+releases 1.2 and 1.3, so the abstract's geometry is unchanged, but its antenna figures, the netlists,
+both SPEF files, the four timing models, the slice script's register names and the GDS are new. The
+hand-off SDC files of releases 1.2 and 1.3 carried the SRAM clock pins' pre-tree latency of -0.8 ns,
+which moved the SRAM clocks 1.8 to 2.2 ns early at the slow corner when the netlist was timed with
+them. Release 1.4's files leave it out, and the SDC files of earlier releases should not be used
+with any netlist. The views of release 1.4 were not compared arc by arc with release 1.3's, which
+were not rebuilt for it, and the scan arc table above is release 1.2's. In release 1.4's models the
+clock-to-output delays into 20 fF span 2.645 to 3.619 ns at the slow corner and 1.111 to 1.452 ns at
+the fast corner over every output.

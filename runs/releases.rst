@@ -6,6 +6,72 @@ A release of ``spf`` is the commit whose own ``make signoff`` reads SIGNOFF PASS
 earlier release stays buildable at its commit. The report lines and worst paths of each release run
 are in ``runs/signoff.rst``, and every run of the flow is in the run table of ``runs/runs.rst``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 1bda3cf. ``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` in a clean
+clone of 1e85b92 with an empty build folder (92 minutes) read SIGNOFF FAIL on one Metal2 notch alone,
+with OWN CHECKS PASS. Commit f98fe88 adds the GDS patch stage that fills it and changes no input of an
+earlier stage. ``make signoff`` with ``--record`` at f98fe88 in the same build folder kept every stage
+through the ECO by its content stamps and read **SIGNOFF PASS** (29 passed) and OWN CHECKS PASS.
+Commit 1bda3cf adds its ``runs/signoff.csv``, and ``make signoff`` there read SIGNOFF PASS (30 passed,
+the record check included) and OWN CHECKS PASS (``runs/signoff.rst``).A second clean clone of f98fe88, built from an empty build folder, gave the same
+netlist and DEF of the final database, byte for byte, so the stamps kept what a clean build makes.
+
+Release 1.4 is a new layout of the whole RTL, revision 1 folded in from ``eco/motion.patch``, with two
+defects of release 1.3 mended (``runs/relayout.rst``):
+
+- The output sequencer freed a ``prev_`` slot one output row after the specification's slot rule, so
+  a free beat waited about 250 cycles, a whole tracking step at a turn, and a DMA with one engine for
+  ``ref_`` and ``prev_`` that keeps the documented eight-row lead stopped for good. The slot is now
+  freed at y - 8 when the warp launches the last pixel of the row before.
+- The hand-off SDC kept the SRAM clock pins' pre-tree latency of -0.8 ns, which a chip's STA applies.
+  The files now leave it out, and the read-back times the hand-off netlist against sign-off.
+
+======================================  ==========================  ============================  ================================
+item                                    limit                       release 1.3, ECO database     release 1.4, new layout
+                                                                                                  (run of f98fe88)
+======================================  ==========================  ============================  ================================
+setup, slow, sign-off                   at least 0                  +0.033 ns                     +0.098 ns
+hold, fast, sign-off                    at least 0                  +0.041 ns                     +0.042 ns
+slew, capacitance, fanout, clock slew   the kit's limits, 150 ps    met (clock slew at most       met (clock slew at most 97 ps)
+                                                                    116 ps)
+DRC (main rules), LVS                   clean                       passed                        passed, one notch patched in the
+                                                                                                  GDS
+power on the workload, sign-off         goal 46 mW                  43.30 mW                      43.17 mW
+static IR drop                          at most 3% a rail           0.11%                         0.10%
+skew over both trees, own clock report  within 0.43 ns              0.330 ns slow, 0.158 ns fast  0.338 ns slow, 0.183 ns fast
+SRAM clock lead, own clock report       0.5 to 1.05 ns slow         0.68 to 1.01 ns               0.76 to 0.95 ns
+pins, port registers, slices            as planned, 100 um, 2 um    passed, 72.9 um               passed, 72.7 um
+scan                                    8 chains, 0 to 6 within     1,141 to 1,142, and 609       1,141 to 1,142, and 609
+                                        one flop
+placed cells                            planned 66,500              62,777                        62,504
+``prev_`` wait once free, bench         16 cycles at 13 lanes       67,860 cycles                 7 cycles
+``bench_block_cycles``, 384-row frame   4,500, 1,728,000            4,422, 1,722,344              4,422, 1,722,344
+======================================  ==========================  ============================  ================================
+
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL. Revision 1 lives in ``rtl/``, and the output sequencer frees persisted rows by the slot rule
+  (``row_launched`` from the warp queue). The cur and ref releases were checked and needed no change.
+- Bench. A free ``prev_`` beat must be taken within 16 cycles in every session, and three sessions
+  were added: prevslot, oneengine and prevreuse (``doc/test_plan.rst``).
+- Flow. The ECO seeks clock taps within 800 um instead of 400 um, and a patch stage fills the notches
+  of ``flow/drc_patches.csv`` on the final GDS. The motion and spare ECOs left the build and CI, and
+  ``make signoff`` signs off one configuration.
+- Hand-off. The SDC files leave out the pre-tree latency, and ``scripts/read_views.sh`` compares the
+  netlist's timing with sign-off's report endpoint by endpoint.
+- Documents. The interface and integration notes state the reset pulse of three cycles, what each
+  reset does to STATUS, FRAME_COUNT and MOTION, the ignored FRAME_ROWS bits, when STATUS bits set and
+  clear, the CSR response edges, the discarded beats after ``rst_n``, the ``prev_`` readiness bound by
+  lane count, the one-engine DMA's lead and the output's beat spacing after a stall.
+
+Open at release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The list is the README's (*Closed and open*).
+
 Release 1.3
 -----------
 

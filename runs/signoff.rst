@@ -1,6 +1,62 @@
 Sign-off of the release build
 =============================
 
+Release 1.4
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` ran in a clean clone of 1e85b92 with an
+empty build folder, from 06:41 to 08:14 (92 minutes on 8 threads), and read::
+
+   FAIL  drc          3 of 4 items passed, 911 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1682.40, 464.27) in spf
+   SIGNOFF FAIL spf (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS
+
+Commit f98fe88 adds the GDS patch stage for that notch and changes no input of an earlier stage. The
+checkout was moved to it and ``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` run again in
+the same build folder (08:44 to 09:18). The stamps kept every stage through the ECO, the patch stage
+ran, and it read::
+
+   PASS  drc          3 of 3 items passed, 861 s
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS
+
+Commit 1bda3cf adds that run's ``runs/signoff.csv`` and nothing else. ``make signoff NUM_CORES=8
+SIGNOFF_J=8`` at 1bda3cf in the same folder (09:18 to 10:09, beside two other runs) kept every stage
+and read::
+
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OWN CHECKS PASS
+
+In the same folder ``make handoff NUM_CORES=4``, the one target, built every view and read each back
+against that sign-off run (``READ VIEWS PASSED``, every endpoint within 1.1 ps of sign-off's, 6.7
+minutes). A second clean clone of f98fe88, built by ``make signoff`` from an empty build folder beside
+these runs, wrote the same final netlist and DEF, byte for byte.
+
+
+The worst setup path runs from the warp queue's read tag to the prev0 SRAM's address register, and the
+worst hold path lies inside the warp field::
+
+   func slow_1p08V_125C setup
+   Startpoint: u_outp.u_warp.u_queue.request_tag_q[0][6]_reg
+   Endpoint: u_bufs.u_prev0_port.addr_q[8]_reg
+                                -0.2600   10.4322   clock uncertainty
+                                 0.1392   10.5714   clock reconvergence pessimism
+                                -0.4641   10.1073   library setup time
+                                          10.1073   data required time
+                                         -10.0095   data arrival time
+                                           0.0978   slack (MET)
+
+   func and shift fast_1p32V_m40C hold
+   Startpoint: u_outp.u_warp.u_field.x_q[3][1]_reg
+   Endpoint: u_outp.u_warp.u_field.q_dy_q[2]_reg
+                                 0.0500    1.0275   clock uncertainty
+                                -0.0076    1.0200   clock reconvergence pessimism
+                                -0.0917    0.9282   library hold time
+                                           0.9282   data required time
+                                          -0.9700   data arrival time
+                                           0.0418   slack (MET)
+
 Release 1.3
 -----------
 
