@@ -77,8 +77,10 @@ The routed tree read 0.584 ns, with the normalizer slots of lanes 1 to 4 0.3 ns 
 window. Within 800 um it found one for all 13, and the ECO rerun on the same routed database
 (build/trial2) read 0.512 ns after its reroute, since three slot gates on one node made lane 6's
 branch, already on it, 0.18 ns late. The reach of 800 um went into the release run. A second
-alignment on the probe's extraction after the reroute was tried on build/trial2 and is not part of the
-flow (README, open items).
+alignment on the probe's extraction after the reroute was tried on build/trial2. Its probe picked 6
+moves, and the ECO then stopped on the escaped name of the first gate
+(``FLW-0996 No gate u_corr.g_lane[0].u_slot.u_gate_slot.u_cell``), so its effect is unknown. It is not
+part of the flow (README, open items).
 
 Release run
 -----------

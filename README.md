@@ -169,7 +169,8 @@ Open or not checked:
 - The ECO aligns the gated branches once, before its reroute. On a trial layout of this RTL before the
   slot mend the skew after the reroute stayed at 0.512 ns, because the moves loaded the taps they
   picked; the release run's layout read 0.338 ns. A second alignment on the probe's extraction was
-  tried on that trial and is not in the flow. Gate clock pins are not held to the register limit.
+  written and tried on that trial, but it stopped on an escaped instance name before its reroute, so
+  its effect is unknown, and it is not in the flow. Gate clock pins are not held to the register limit.
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm.
 - The release database has no spare cells. The spare ECO ran only on release 1.3's database.
 - The hand-off views of release 1.4 were not compared with release 1.3's, which were not rebuilt. The
