@@ -28,7 +28,9 @@ and read::
    SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
    OWN CHECKS PASS
 
-In the same folder ``make handoff NUM_CORES=4``, the one target, built every view and read each back
+The release-bar run ``signoff run signoff/spf.toml --release -D flow=flow -j 4 --out
+build/signoff/release_spf`` on the same database read ``SIGNOFF PASS spf: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. In the same folder ``make handoff NUM_CORES=4``, the one target, built every view and read each back
 against that sign-off run (``READ VIEWS PASSED``, every endpoint within 1.1 ps of sign-off's, 6.7
 minutes). A second clean clone of f98fe88, built by ``make signoff`` from an empty build folder beside
 these runs, wrote the same final netlist and DEF, byte for byte.

@@ -78,7 +78,8 @@ in the tree, outside the build and CI, and run at the commits named.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the pin plan
 check, the bench through `signoff run signoff/spf.toml --only lock,design,bench`, the mutants, the
 coverage, the four-state check, the flow through global placement with its log and floorplan checks,
-and `signoff run --early` on the placed database.
+and `signoff run --early` on the placed database. `.ci/run` passed on a clean clone of commit 1a2d472
+with an empty HOME in 19 minutes, beside two other runs.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO and the GDS patches,
 runs `signoff run signoff/spf.toml` on the result and then every own check, and fails when any of them
