@@ -15,8 +15,9 @@ with OWN CHECKS PASS. Commit f98fe88 adds the GDS patch stage that fills it and 
 earlier stage. ``make signoff`` with ``--record`` at f98fe88 in the same build folder kept every stage
 through the ECO by its content stamps and read **SIGNOFF PASS** (29 passed) and OWN CHECKS PASS.
 Commit 1bda3cf adds its ``runs/signoff.csv``, and ``make signoff`` there read SIGNOFF PASS (30 passed,
-the record check included) and OWN CHECKS PASS (``runs/signoff.rst``).A second clean clone of f98fe88, built from an empty build folder, gave the same
-netlist and DEF of the final database, byte for byte, so the stamps kept what a clean build makes.
+the record check included) and OWN CHECKS PASS (``runs/signoff.rst``).A second clean clone of f98fe88, built by ``make signoff`` from an empty build
+folder, gave the same netlist and DEF of the final database, byte for byte, and read **SIGNOFF PASS**
+(29 passed) and OWN CHECKS PASS (08:44 to 10:57, beside other runs).
 
 Release 1.4 is a new layout of the whole RTL, revision 1 folded in from ``eco/motion.patch``, with two
 defects of release 1.3 mended (``runs/relayout.rst``):

@@ -32,8 +32,12 @@ The release-bar run ``signoff run signoff/spf.toml --release -D flow=flow -j 4 -
 build/signoff/release_spf`` on the same database read ``SIGNOFF PASS spf: 30 passed; not applicable:
 frozen, rebuilt, levels, faults``. In the same folder ``make handoff NUM_CORES=4``, the one target, built every view and read each back
 against that sign-off run (``READ VIEWS PASSED``, every endpoint within 1.1 ps of sign-off's, 6.7
-minutes). A second clean clone of f98fe88, built by ``make signoff`` from an empty build folder beside
-these runs, wrote the same final netlist and DEF, byte for byte.
+minutes). A second clean clone of f98fe88, built by ``make signoff NUM_CORES=8 SIGNOFF_J=8
+SIGNOFF_ARGS=--record`` from an empty build folder beside these runs (08:44 to 10:57), wrote the same
+final netlist and DEF, byte for byte, and read::
+
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OWN CHECKS PASS
 
 
 The worst setup path runs from the warp queue's read tag to the prev0 SRAM's address register, and the

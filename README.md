@@ -27,7 +27,8 @@ failed sign-off only on one Metal2 notch, with every own check passing. Commit f
 patch stage for it, and `make signoff` at f98fe88 in that build folder, which kept every earlier
 stage by its content stamps, read SIGNOFF PASS (29 passed) and OWN CHECKS PASS. At 1bda3cf, with its
 `runs/signoff.csv`, `make signoff` read SIGNOFF PASS (30 passed, the record check included)
-and OWN CHECKS PASS (`runs/signoff.rst`).
+and OWN CHECKS PASS (`runs/signoff.rst`) A clean clone of f98fe88 built by `make signoff` from an empty build folder read
+SIGNOFF PASS (29 passed) and OWN CHECKS PASS as well, in 133 minutes beside other runs.
 
 | target | limit | release 1.4 database (run of f98fe88) |
 |---|---|---|
