@@ -167,7 +167,7 @@ of a row and ``tuser`` on the first beat of a frame. The DMA and the block work 
 * A DMA that feeds ``ref_`` and ``prev_`` from one engine must send ``ref_`` row r once ``prev_`` has
   taken row r - 8, because tracking of block row k + 1 reads ``ref_`` rows up to 16k + 39 while only
   ``prev_`` rows up to 16k + 31 are free.
-* While ``out_tready`` is high the output sends the beats of a row four cycles apart. After
+* While ``out_tready`` is high the output sends the beats of a row at least four cycles apart. After
   ``out_tready`` was low it may send up to four held beats on consecutive cycles, since it holds at
   most four beats, the output register and a three-beat skid buffer.
 

@@ -64,8 +64,9 @@ its beat until it is taken. The block never lowers ``out_tvalid`` before the bea
 
 The inputs take beats as ring slots become free, so ``cur_tready`` is low for long stretches while a
 block row is tracked, and ``ref_tready`` and ``prev_tready`` likewise. At one beat a cycle an input never
-slows tracking or the output. While ``out_tready`` is high the output sends the beats of a row four
-cycles apart. After ``out_tready`` was low it may send up to four held beats on consecutive cycles.
+slows tracking or the output. While ``out_tready`` is high the output sends the beats of a row at
+least four cycles apart. After ``out_tready`` was low it may send up to four held beats on consecutive
+cycles.
 
 Each frame of ``out_`` has H rows of 64 beats, with ``out_tuser`` on its first beat and ``out_tlast`` on
 the last beat of each row, whatever the inputs' markers were.
