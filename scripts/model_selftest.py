@@ -199,7 +199,8 @@ def test_cases(cases):
             return
         fresh = pathlib.Path(scratch)
         names = sorted(path.name for path in fresh.iterdir())
-        check("case list", sorted(path.name for path in cases.iterdir()), names)
+        # The antenna layouts have a generator of their own in tests/cases/antenna.
+        check("case list", sorted(path.name for path in cases.iterdir() if path.name != "antenna"), names)
         for name in names:
             files = sorted(path.name for path in (fresh / name).iterdir())
             check(f"{name} files", sorted(path.name for path in (cases / name).iterdir()), files)

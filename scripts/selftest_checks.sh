@@ -342,6 +342,20 @@ if inputs "$name" "$handoff/spf_func.sdc" scripts/read_views.sh; then
     scripts/read_views.sh "$work/handoff_latency"
 fi
 
+# STRICT ANTENNA CHECK
+# The bad case joins an antenna diode and a driver to a gate's 200 um Metal3 wire only through Metal4.
+name="antenna_strict.sh on the bad antenna case"
+if inputs "$name" tests/cases/antenna/make_cases.py scripts/antenna_strict.sh; then
+  if ! "${PYTHON_EXE:-python3}" tests/cases/antenna/make_cases.py "$work/antenna_cases" > "$work/antenna_cases.log" 2>&1; then
+    miss "$name" "can't run, make_cases.py failed, see $work/antenna_cases.log"
+  else
+    WORK=$work/antenna_strict expect "$name" 600 "$work/antenna_strict.log" \
+      '^FAIL Ant\.b_Metal3 ratio [0-9.]+ at .*, above 220$
+^ANTENNA STRICT FAIL: [0-9]+ items fail in Ant\.b_Metal3' \
+      scripts/antenna_strict.sh "$work/antenna_cases/bad.gds"
+  fi
+fi
+
 seconds=$(( $(date +%s) - start ))
 if [ $missed -ne 0 ]; then
   echo "SELFTEST FAIL: $missed of $checks checks missed their bad input or could not run, in $seconds s"
