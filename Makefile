@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = flow/rc.tcl flow/floorplan.tcl flow/macros.tcl flow/post_floo
 	flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/slices.tcl flow/scan_chains.tcl flow/pins.tcl flow/pin_plan.csv flow/port_registers.tcl flow/port_release.tcl flow/place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
-GRT_INPUTS = flow/pre_grt.tcl
+GRT_INPUTS = flow/pre_grt.tcl flow/diodes.tcl
 
 .PHONY: synth floorplan place cts grt route final gds early check-floorplan check-flow pin-plan \
 	pin-plan-check FORCE
@@ -136,9 +136,10 @@ coverage:
 lanes-check:
 	scripts/lanes_check.sh 13 21
 
-# The test command of the README: function first, coverage included since the RTL freeze, then the
-# flow through global placement with its own checks and the early sign-off run on the placed database.
-ci: model-check pin-plan-check bench mutants coverage fourstate place check-flow early check-floorplan
+# The test command of the README: function first, coverage included since the RTL freeze, the strict
+# antenna check on its drawn cases, then the flow through global placement with its own checks and the
+# early sign-off run on the placed database.
+ci: model-check pin-plan-check antenna-cases bench mutants coverage fourstate place check-flow early check-floorplan
 
 # ECO
 # Repairs the routed database with its extracted parasitics, then the eco variant takes the final
@@ -149,7 +150,8 @@ eco: $(STAMPS)/eco.done
 
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/spf/eco
 
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_probe.tcl flow/extract.tcl flow/clock_align.tcl scripts/timing_correlation.tcl,))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_probe.tcl flow/extract.tcl flow/clock_align.tcl flow/diodes.tcl \
+	scripts/timing_correlation.tcl,))
 
 $(STAMPS)/eco.done: $(STAMPS)/gds.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
@@ -207,6 +209,37 @@ gate-wires:
 layout-report:
 	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/layout_report.tcl
 
+# Antenna check of the final GDS with the kit's deck made strict, so that a diode or driver protects
+# a gate only from the metal step that joins it. Each item is named by its instance in the database.
+.PHONY: antenna-strict antenna-cases
+antenna-strict:
+	ODB=$(FINAL_ODB) WORK=$(WORK)/scripts/antenna_strict scripts/antenna_strict.sh $(FINAL)/6_final.gds
+
+# The bad case must fail on Ant.b, the good case must pass, and the margin case must pass with its
+# ratio of 210 listed as a note.
+ANTENNA_CASES = $(WORK)/tests/antenna
+
+antenna-cases:
+	$(PYTHON_EXE) tests/cases/antenna/make_cases.py $(ANTENNA_CASES)
+	@failed=""; \
+	for name in bad good margin; do \
+	  log=$(ANTENNA_CASES)/$$name.log; \
+	  WORK=$(ANTENNA_CASES)/$$name scripts/antenna_strict.sh $(ANTENNA_CASES)/$$name.gds > $$log 2>&1; \
+	  status=$$?; \
+	  grep -m1 -E '^(FAIL|NOTE) Ant' $$log; \
+	  echo "$$name: exit $$status, $$(tail -n 1 $$log)"; \
+	  case $$name:$$status in \
+	    bad:0) failed="$$failed bad" ;; \
+	    bad:*) grep -q '^FAIL Ant\.b_Metal3 ratio' $$log && grep -q '^ANTENNA STRICT FAIL: .*Ant\.b_Metal3' $$log \
+	      || failed="$$failed bad" ;; \
+	    good:0) ;; \
+	    margin:0) grep -q '^NOTE Ant\.b_Metal3 ratio 2[01][0-9]\.' $$log || failed="$$failed margin" ;; \
+	    *) failed="$$failed $$name" ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ANTENNA CASES FAIL:$$failed, logs in $(ANTENNA_CASES)"; exit 1; fi; \
+	echo "ANTENNA CASES PASS"
+
 # Cells by unit from synthesis and by class from the final database, for the specification's Size section
 size-report:
 	ODB=$(FINAL_ODB) NETLIST=$(RESULTS)/1_2_yosys.v WORK=$(WORK)/size scripts/size_report.sh
@@ -223,7 +256,7 @@ picture:
 # SIGN-OFF
 # The full run rebuilds the layout to GDS, runs the sign-off command, then every own check, and fails
 # when any of them fails. Each own check runs even after an earlier one failed.
-OWN_CHECKS = check-final scan-shift clock-report layout-report fourstate frame384
+OWN_CHECKS = check-final scan-shift clock-report layout-report antenna-strict fourstate frame384
 
 own-checks:
 	@failed=""; \

@@ -190,6 +190,9 @@ utl::report "New buffers sized up: $resized"
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 
+# Repair may split the net of an SRAM pin, which then needs a diode of its own.
+spf_diodes::place
+
 detailed_placement
 check_placement -verbose
 global_connect
@@ -286,6 +289,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   lassign [mend_capacitance $violators eco_capacitance_round${round}] upsized buffered changed
   utl::report "Capacitance round $round: $upsized drivers sized up, $buffered buffered."
+  spf_diodes::place
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
@@ -332,6 +336,11 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 if {$round > 2} {
   utl::warn FLW 994 "Both capacitance rounds mended drivers; the second round's routing was not probed again."
+}
+
+set missing [spf_diodes::missing]
+if {[llength $missing]} {
+  utl::error FLW 995 "[llength $missing] SRAM pins and driven gates have no antenna diode: [lrange $missing 0 9]"
 }
 
 filler_placement $::env(FILL_CELLS)
