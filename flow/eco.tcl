@@ -289,7 +289,20 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   lassign [mend_capacitance $violators eco_capacitance_round${round}] upsized buffered changed
   utl::report "Capacitance round $round: $upsized drivers sized up, $buffered buffered."
+
+  # New diodes count as changed cells, so that they are legalized and their nets routed again.
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sram_diode_* [$inst getName]]} {
+      dict set diodes [$inst getName] 1
+    }
+  }
   spf_diodes::place
+  foreach inst [$block getInsts] {
+    if {[string match sram_diode_* [$inst getName]] && ![dict exists $diodes [$inst getName]]} {
+      lappend changed [$inst getName]
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
