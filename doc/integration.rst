@@ -7,7 +7,7 @@ frame-store DMA on its south edge. AXI4-Lite, clocks, resets and scan enter at t
 gives the chip what it needs to place, supply, clock and test the block. The behaviour behind the ports
 is in *Interface* (doc/interface.rst) and the specification.
 
-The figures come from the release 1.4 database, built by ``make signoff`` from an empty build folder
+The figures come from the release 1.5 database, built by ``make signoff`` from an empty build folder
 (``runs/signoff.rst``), except where a section names an earlier release.
 
 Pins
@@ -47,7 +47,7 @@ pin shapes in all. The chip straps them on TopMetal2, which is the only layer it
 block. Metal1 to Metal5 and TopMetal1 belong to the block, and the abstract obstructs them over the
 whole die except at the pins.
 
-Static IR drop inside the block is at most 0.10% (1.24 mV) a rail in release 1.4, computed by the
+Static IR drop inside the block is at most 0.10% (1.25 mV) a rail in release 1.5, computed by the
 sign-off run with ideal supplies at the 317 TopMetal1 pin shapes. The chip's own drop to those straps
 adds to it, and the two together must stay within the specification's 3% a rail. Power on the
 workload is 43.2 mW at the typical corner in the same run (65.5 mW in release 1.1). Its activity comes
@@ -62,22 +62,22 @@ synchronous and none has a synchronizer, so the chip must deliver both pins in p
 the two trees are balanced to each other at the registers, and any skew between the two pins adds to
 the skew measured below.
 
-The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.4
+The insertion delays below were measured by ``scripts/clock_report.tcl`` on the release 1.5
 database, with sign-off's extraction at each corner.
 
 =============  ======  =========  ====================  =========
 clock          corner  registers  insertion delay, ns   mean, ns
 =============  ======  =========  ====================  =========
-``clk``        slow    7,990      1.923 to 2.227        2.070
-``axil_clk``   slow    609        2.077 to 2.261        2.141
-``clk``        fast    7,990      0.838 to 1.021        0.910
-``axil_clk``   fast    609        0.879 to 0.962        0.897
+``clk``        slow    7,990      1.923 to 2.231        2.069
+``axil_clk``   slow    609        2.076 to 2.258        2.136
+``clk``        fast    7,990      0.833 to 0.995        0.908
+``axil_clk``   fast    609        0.879 to 0.962        0.895
 =============  ======  =========  ====================  =========
 
-Over both trees the skew is 0.338 ns at the slow corner and 0.183 ns at the fast corner. The seven
+Over both trees the skew is 0.336 ns at the slow corner and 0.161 ns at the fast corner. The seven
 SRAM clock pins are fed from an earlier point of the ``clk`` tree, so that the SRAM inputs meet their
-hold time. In the same run they lead the registers that drive them by 0.76 to 0.95 ns at the slow
-corner and by 0.28 to 0.43 ns at the fast corner. The chip sees nothing of this at the pins.
+hold time. In the same run they lead the registers that drive them by 0.82 to 0.99 ns at the slow
+corner and by 0.31 to 0.44 ns at the fast corner. The chip sees nothing of this at the pins.
 
 Port budgets
 ------------
@@ -253,8 +253,8 @@ layers counts with its highest layer. A figure of 0 is written where the net has
 diffusion. The supply pins carry none.
 
 In the release 1.1 database (``make handoff`` at f08b968) the signal pins fell into these groups. In
-release 1.4 the read-back found every signal pin with one gate area of 0 to 1.4508 um2 and one
-diffusion area of 0 to 8.0616 um2, each equal to its net in ``spf.v``; the groups were not counted
+release 1.5 the read-back found every signal pin with one gate area of 0 to 1.4508 um2 and one
+diffusion area of 0 to 8.0616 um2, each equal to its net in ``spf.v``. The groups were not counted
 again after release 1.1.
 
 =========  ==========================================  ==================  =======================
@@ -276,6 +276,12 @@ pins       cells on the net                            gate area, um2      diffu
 The figures are totals over the whole net and are stated on the pin layer. The abstract gives no
 breakdown by layer and no ``ANTENNAPARTIALMETALAREA`` for the block's own wiring, although some port
 nets reach their cells through Metal4 or Metal5 inside the block.
+
+Inside the block every SRAM input and every gate that an SRAM drives has an antenna diode of its own.
+The block's GDS passes a strict copy of the kit's antenna deck, in which a diode or driver protects a
+gate only from the metal step that joins it and the metal and gates inside the SRAMs count
+(``make antenna-strict``, ``runs/sram_diodes.rst``). The chip's own wiring to the block's pins is
+not part of that check.
 
 Read-back
 ~~~~~~~~~
@@ -300,8 +306,8 @@ Read-back
 
 ``scripts/selftest_checks.sh`` feeds it a truncated LEF, a LEF in which one pin has lost its antenna
 lines, a fast shift model that carries the slow corner's delays, and a functional SDC with the SRAM
-clock pins' -0.8 ns latency, and each must fail. On the release 1.4 database the views took 6.7
-minutes with 4 threads beside other runs, and the read-back passed with every endpoint within 1.1 ps
+clock pins' -0.8 ns latency, and each must fail. On the release 1.5 database the views took about 4
+minutes with 4 threads beside other runs, and the read-back passed with every endpoint within 3.7 ps
 of sign-off's (``READ VIEWS PASSED``).
 
 Release 1.4
@@ -324,3 +330,21 @@ with any netlist. The views of release 1.4 were not compared arc by arc with rel
 were not rebuilt for it, and the scan arc table above is release 1.2's. In release 1.4's models the
 clock-to-output delays into 20 fF span 2.645 to 3.619 ns at the slow corner and 1.111 to 1.452 ns at
 the fast corner over every output.
+
+Release 1.5
+-----------
+
+Release 1.5 adds an antenna diode beside every SRAM input and every gate that an SRAM drives, and
+changes nothing else in the RTL, constraints, floorplan, pin plan or power grid. Software and the
+ports see no change. The GDS carries no patch, so the database, the DEF and the GDS hold the same
+metal.
+
+The chip team must take every view again, since the layout inside is new. ``make view-compare``
+set release 1.5's views against those of the same flow without the diodes, built at 6c378bc on 6
+threads, whose ECO database read the setup slack of release 1.4 (+0.098 ns) in the flow's sign-off
+view. Release 1.4's own views were not rebuilt for it. The LEF, antenna figures included, and the slice script were equal. The SDC files differed only in
+the reference register of each clock's port budgets. The timing models moved by up to 0.25 ns
+(``csr_araddr`` setup at the slow corner) in the functional models and by up to 0.41 ns (``rst_n``,
+bounded by ``set_max_delay``) in the shift models. In release 1.5's models the clock-to-output delays
+into 20 fF span 2.648 to 3.655 ns at the slow corner and 1.112 to 1.475 ns at the fast corner over
+every output of both modes.

@@ -660,6 +660,10 @@ Release 1.2 adds 40 clock gates, 11 flops on the free clock and their enable log
 and drops the hold multiplexer of every register whose load condition is its gate's enable. Its placed
 count stands in the README's table of targets.
 
+Release 1.5 adds 2,436 antenna diodes, one on the net of each SRAM input and one beside each gate that
+an SRAM output drives. The working build of 4405b97 placed 64,927 cells with them, 0.98 times the
+planned size (``runs/sram_diodes.rst``).
+
 Floorplan
 ---------
 

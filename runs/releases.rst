@@ -6,6 +6,58 @@ A release of ``spf`` is the commit whose own ``make signoff`` reads SIGNOFF PASS
 earlier release stays buildable at its commit. The report lines and worst paths of each release run
 are in ``runs/signoff.rst``, and every run of the flow is in the run table of ``runs/runs.rst``.
 
+Release 1.5
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` in a clean clone of 48cc128 with an empty
+build folder read **SIGNOFF PASS** (29 passed) 100 minutes after its start. Its final netlist, DEF and
+database equal, byte for byte, those of the working build of 4405b97, whose ``make signoff`` read
+OWN CHECKS PASS and failed only the record check, against release 1.4's figures. The commit that adds
+the clean clone's ``runs/signoff.csv`` is release 1.5 (``runs/signoff.rst``).
+
+Release 1.5 is release 1.4's design and flow with an antenna diode of its own beside every SRAM input
+and every gate that an SRAM drives (``runs/sram_diodes.rst``). The same flow without the diodes broke
+the antenna rule in the GDS at ``u_bufs.u_cur1_ram.u_macro/A_ADDR[5]`` (258.02 on Metal3 against 200),
+while sign-off's ``check_antennas`` and the kit's deck passed it, because neither sees the SRAM's own
+wiring with a diode counted only from the metal that joins it.
+
+======================================  ==========================  ============================  ================================
+item                                    limit                       release 1.4                   release 1.5
+                                                                                                  (run of 48cc128)
+======================================  ==========================  ============================  ================================
+setup, slow, sign-off                   at least 0                  +0.098 ns                     +0.199 ns
+hold, fast, sign-off                    at least 0                  +0.042 ns                     +0.050 ns
+slew, capacitance, fanout, clock slew   the kit's limits, 150 ps    met (clock slew at most       met (clock slew at most 96 ps)
+                                                                    97 ps)
+DRC (main rules), LVS                   clean                       passed, one notch patched in  passed, no patch
+                                                                    the GDS
+antennas on the GDS, own strict deck    ratio 200, up to 220        not run (258.02 in the same   no item
+                                        listed                      flow without diodes)
+power on the workload, sign-off         goal 46 mW                  43.17 mW                      43.17 mW
+static IR drop                          at most 3% a rail           0.10%                         0.10%
+skew over both trees, own clock report  within 0.43 ns              0.338 ns slow, 0.183 ns fast  0.336 ns slow, 0.161 ns fast
+SRAM clock lead, own clock report       0.5 to 1.05 ns slow         0.76 to 0.95 ns               0.82 to 0.99 ns
+pins, port registers, slices            as planned, 100 um, 2 um    passed, 72.7 um               passed, 72.9 um
+scan                                    8 chains, 0 to 6 within     1,141 to 1,142, and 609       1,141 to 1,142, and 609
+                                        one flop
+placed cells                            planned 66,500              62,504                        64,927
+``bench_block_cycles``, 384-row frame   4,500, 1,728,000            4,422, 1,722,344              4,422, 1,722,344
+======================================  ==========================  ============================  ================================
+
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Flow. ``flow/diodes.tcl`` places the SRAM diodes before global route, and the ECO places them again
+  wherever its repair splits an SRAM net. The GDS patch list is empty.
+- Checks. ``make antenna-strict`` runs the strict copy of the kit's antenna deck on the final GDS among
+  the own checks, and ``make antenna-cases`` runs it on three drawn cases in CI.
+- Documents. The integration notes give release 1.5's figures and a section on the views to take again.
+
+Open at release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The list is the README's (*Closed and open*).
+
 Release 1.4
 -----------
 

@@ -53,6 +53,8 @@ relayout trial, routed            routed   -0.200    -0.23     +0.037   0       
 relayout trial, ECO               eco      +0.163    0.00      +0.044   0         n/a   1,055,705     62,585  642c97a
 release 1.4 run 1, routed         routed   -0.194    -3.03     +0.011   0         n/a   n/a           n/a     1e85b92
 release 1.4 run 1, ECO            eco      +0.098    0.00      +0.042   0         1     1,054,070     62,504  1e85b92
+SRAM diodes, working build, ECO   eco      +0.199    0.00      +0.050   0         0     1,067,069     64,927  4405b97
+release 1.5 run, ECO              eco      +0.199    0.00      +0.050   0         0     1,067,069     64,927  48cc128
 ================================  =======  ========  ========  =======  ========  ====  ============  ======  ===========
 
 The release 1.3 run is the clean-clone ``make signoff`` of 0acc531 (``runs/signoff.rst``), confirmed
@@ -65,3 +67,7 @@ The relayout trial is the new layout of revision 1 without the ``prev_`` slot me
 (``runs/relayout.rst``). Its ECO row is the flow's view of sign-off's extraction, and its own clock
 report failed on skew. Release 1.4 run 1 is the clean-clone ``make signoff`` of 1e85b92, timed by
 sign-off, whose only failure was the one M2.b notch that the GDS patch stage of f98fe88 fills.
+
+The SRAM diodes row is ``make signoff`` on the working build of 4405b97, which failed only the record
+check, against release 1.4's figures (``runs/sram_diodes.rst``). The release 1.5 run is the clean-clone
+``make signoff`` of 48cc128, whose final database equals it byte for byte.

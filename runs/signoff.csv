@@ -1,19 +1,19 @@
 name,figure,value
 spf,bench_block_cycles,4422
-spf,cell_area_um2,1.05407e+06
+spf,cell_area_um2,1.06707e+06
 spf,core_area_um2,3.7692e+06
 spf,die_area_um2,3.9535e+06
-spf,excepted_endpoints,1306
+spf,excepted_endpoints,1292
 spf,exceptions,11
 spf,frames_per_second_384_rows,67.7248
-spf,hold_slack_ns,0.041814
+spf,hold_slack_ns,0.049903
 spf,max_delays_ns,33.05
 spf,period_ns,8.695
-spf,power_mw,43.1729
-spf,setup_slack_ns,0.097781
+spf,power_mw,43.1652
+spf,setup_slack_ns,0.199118
 spf,synth_cells,109456
-spf,timed_endpoints,35736
-spf,wire_length_um,3.64887e+06
+spf,timed_endpoints,35729
+spf,wire_length_um,3.67572e+06
 spf_motion,bench_block_cycles,4422
 spf_motion,cell_area_um2,1.0574e+06
 spf_motion,core_area_um2,3.7692e+06

@@ -1,6 +1,49 @@
 Sign-off of the release build
 =============================
 
+Release 1.5
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` ran in a clean clone of 48cc128 with an
+empty build folder from 08:20, beside other runs. The flow reached the patched GDS at 09:30 (no patch
+in the list), and sign-off read at 10:00::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The final netlist, DEF and database equal those of the working build of 4405b97, byte for byte. The
+GDS files differ as files and were not compared shape by shape. On that working build ``make signoff``
+read ``SIGNOFF FAIL`` on the record check alone (``excepted_endpoints: 1292, recorded as 1306``,
+release 1.4's figure), and then::
+
+   ANTENNA STRICT PASS (no item above the cumulative ratio of 220, 0 notes, klayout 1090 s)
+   frame384: PASS, worst frame period 1722344 cycles of 1728000, output bit-exact
+   OWN CHECKS PASS
+
+The worst setup path runs inside the warp queue, from a read tag to a pixel address register, and the
+worst hold path from the normalizer to the block sums::
+
+   func slow_1p08V_125C setup
+   Startpoint: u_outp.u_warp.u_queue.request_tag_q[1][1]_reg
+   Endpoint: u_outp.u_warp.u_queue.ax_q[5][0]_reg
+                                -0.2600   10.2891   clock uncertainty
+                                 0.0192   10.3083   clock reconvergence pessimism
+                                -0.3402    9.9681   library setup time
+                                           9.9681   data required time
+                                          -9.7689   data arrival time
+                                           0.1991   slack (MET)
+
+   func and shift fast_1p32V_m40C hold
+   Startpoint: u_corr.u_norm.operand_m_q[16]_reg
+   Endpoint: u_corr.u_block_sums.s_c_q[8]_reg
+                                 0.0500    1.0206   clock uncertainty
+                                -0.0076    1.0130   clock reconvergence pessimism
+                                -0.0960    0.9170   library hold time
+                                           0.9170   data required time
+                                          -0.9670   data arrival time
+                                           0.0499   slack (MET)
+
 Release 1.4
 -----------
 

@@ -8,44 +8,49 @@ taken from a table by score and echo level. It is one flat block in IHP SG13G2 a
 
 ![routed design](runs/routed.png)
 
-The picture draws release 1.4's database from its GDS (Metal1 to TopMetal1) with
+The picture draws release 1.5's database from its GDS (Metal1 to TopMetal1) with
 `scripts/layout_picture.py`, as `make picture` runs it. The north row holds prev0, prev1, cur0 and cur1, the south row ref0 to ref2, and the
 logic and the TopMetal1 straps lie between them. The stream pins and their port registers sit in the
 corners east of cur1 and west of ref0 (`runs/fourth_route.rst`).
 
 ## Targets and measured results
 
-Release 1.4 is a new layout of revision 1 (the `MOTION` register) with the `prev_` slot released by the
-specification's rule, and a hand-off SDC that times the SRAM clock pins at their propagated arrival
-(`runs/relayout.rst`). `signoff/spf.toml` signs it off. Timing is at slow_1p08V_125C for setup and
-fast_1p32V_m40C for hold, with extracted parasitics and 5% OCV, and power at typ_1p20V_25C with the
-activity of the workload run (`test=workload`). The block is flat, so every path is timed in one
-netlist with the parasitics of the whole layout.
+Release 1.5 is release 1.4's design and flow with an antenna diode beside every SRAM input and every
+gate that an SRAM drives, since nets across an SRAM edge broke the antenna rule in the GDS while
+sign-off's checks passed them (`runs/sram_diodes.rst`). `make antenna-strict`, one of the own checks,
+runs a strict copy of the kit's antenna deck on the final GDS. Release 1.4 was a new layout of
+revision 1 (the `MOTION` register) with the `prev_` slot released by the specification's rule, and a
+hand-off SDC that times the SRAM clock pins at their propagated arrival (`runs/relayout.rst`).
 
-Release 1.4 is commit 1bda3cf. The clean-clone `make signoff` of 1e85b92 from an empty build folder
-failed sign-off only on one Metal2 notch, with every own check passing. Commit f98fe88 adds the GDS
-patch stage for it, and `make signoff` at f98fe88 in that build folder, which kept every earlier
-stage by its content stamps, read SIGNOFF PASS (29 passed) and OWN CHECKS PASS. At 1bda3cf, with its
-`runs/signoff.csv`, `make signoff` read SIGNOFF PASS (30 passed, the record check included)
-and OWN CHECKS PASS (`runs/signoff.rst`) A clean clone of f98fe88 built by `make signoff` from an empty build folder read
-SIGNOFF PASS (29 passed) and OWN CHECKS PASS as well, in 133 minutes beside other runs.
+`signoff/spf.toml` signs the block off. Timing is at slow_1p08V_125C for setup and fast_1p32V_m40C for
+hold, with extracted parasitics and 5% OCV, and power at typ_1p20V_25C with the activity of the
+workload run (`test=workload`). The block is flat, so every path is timed in one netlist with the
+parasitics of the whole layout.
 
-| target | limit | release 1.4 database (run of f98fe88) |
+Release 1.5 was built by `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record` in a clean clone
+of 48cc128 with an empty build folder, which read SIGNOFF PASS (29 passed) 100 minutes after its start,
+beside other runs. Its final netlist, DEF and database equal, byte for byte, those of the working
+build of 4405b97, whose `make signoff` read OWN CHECKS PASS and failed only the record check against
+release 1.4's figures. The commit that adds the run's `runs/signoff.csv` is release 1.5
+(`runs/signoff.rst`). The figures below are those of that database.
+
+| target | limit | release 1.5 database (run of 48cc128) |
 |---|---|---|
-| setup, slow, sign-off | at least 0 | +0.098 ns (func) |
-| hold, fast, sign-off | at least 0 | +0.042 ns (func and shift) |
-| slew, capacitance, fanout, clock slew | the kit's limits, 150 ps | met (clock slew at most 96.6 ps) |
-| DRC (main rules), LVS, routing, antennas | clean | passed, one notch filled by a GDS patch |
-| static IR drop | at most 3% a rail | 0.10% (1.24 mV) |
+| setup, slow, sign-off | at least 0 | +0.199 ns (func) |
+| hold, fast, sign-off | at least 0 | +0.050 ns (func and shift) |
+| slew, capacitance, fanout, clock slew | the kit's limits, 150 ps | met (clock slew at most 96.1 ps) |
+| DRC (main rules), LVS, routing, antennas | clean | passed, with no GDS patch |
+| antennas on the GDS, own strict deck | cumulative ratio 200, up to 220 listed | no item |
+| static IR drop | at most 3% a rail | 0.10% (1.25 mV) |
 | power on the workload, sign-off | goal 46 mW | 43.17 mW |
-| skew over both trees, own clock report | within 0.43 ns | 0.338 ns slow, 0.183 ns fast |
-| SRAM clock lead, own clock report | 0.5 to 1.05 ns slow, 0.2 ns fast | 0.76 to 0.95 ns slow, 0.28 to 0.43 ns fast |
-| pins, port registers, slices | as planned, 100 um, 2 um | 264 pins as planned, port registers at most 72.7 um, 1,888 slices |
+| skew over both trees, own clock report | within 0.43 ns | 0.336 ns slow, 0.161 ns fast |
+| SRAM clock lead, own clock report | 0.5 to 1.05 ns slow, 0.2 ns fast | 0.82 to 0.99 ns slow, 0.31 to 0.44 ns fast |
+| pins, port registers, slices | as planned, 100 um, 2 um | 264 pins as planned, port registers at most 72.9 um, 1,888 slices |
 | scan | 8 chains, 0 to 6 within one flop | 1,141 to 1,142, and 609 (`make scan-shift`: every bit) |
 | equivalence with the RTL's synthesis | proved | passed |
 | coverage, mutants | 90%, the sign-off's bars | 100% lines, 99.29% branches; 28 of 30, 20 of 20 |
 | `bench_block_cycles`, 384-row frame | 4,500, 1,728,000 | 4,422, 1,722,344 (67.7 frames/s) |
-| placed cells, utilization | planned 66,500, reported | 62,504, 55.8% |
+| placed cells, utilization | planned 66,500, reported | 64,927, 56.2% |
 
 The full target table of release 1.2, with the die outline, throughput and latency, and every
 release's figures are in the [release accounts](runs/releases.rst).
@@ -77,15 +82,18 @@ in the tree, outside the build and CI, and run at the commits named.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the pin plan
-check, the bench through `signoff run signoff/spf.toml --only lock,design,bench`, the mutants, the
-coverage, the four-state check, the flow through global placement with its log and floorplan checks,
-and `signoff run --early` on the placed database. `.ci/run` passed on a clean clone of commit 1a2d472
-with an empty HOME in 19 minutes, beside two other runs.
+check, the strict antenna check on its drawn cases, the bench through `signoff run signoff/spf.toml
+--only lock,design,bench`, the mutants, the coverage, the four-state check, the flow through global
+placement with its log and floorplan checks, and `signoff run --early` on the placed database.
+`.ci/run` passed on a clean clone of commit 1a2d472 with an empty HOME in 19 minutes, beside two other
+runs.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO and the GDS patches,
 runs `signoff run signoff/spf.toml` on the result and then every own check, and fails when any of them
 fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the whole run
-took 92 minutes from an empty build folder (release run of 1e85b92). `make handoff` then writes the
+reached SIGNOFF PASS 100 minutes after its start from an empty build folder (clean clone of 48cc128,
+beside other runs), and the own checks add about 25 minutes, 18 to 22 of them for the strict antenna
+deck. `make handoff` then writes the
 hand-off views and reads each back against that sign-off run.
 
 | target | what it does |
@@ -98,7 +106,8 @@ hand-off views and reads each back against that sign-off run.
 | `make check-flow`, `make check-floorplan`, `make early` | the flow log check, the floorplan check and `signoff run --early` on the placed database |
 | `make check-final`, `make scan-shift`, `make clock-report` | the floorplan, port register, scan and slice check on the final database, the gate-level shift of all 8 scan chains, and skew, insertion delay and SRAM clock lead of both clocks, slow and fast |
 | `make layout-report`, `make size-report` | die aspect, utilization and cell count against the planned size, and cells by unit and by class for the specification's Size section |
-| `make own-checks` | `check-final`, `scan-shift`, `clock-report`, `layout-report`, `fourstate` and `frame384`, failing if any fails |
+| `make antenna-strict`, `make antenna-cases` | the kit's antenna deck made strict on the final GDS, so that a diode or driver protects a gate only from the metal step that joins it, and the same check on its drawn bad, good and margin cases |
+| `make own-checks` | `check-final`, `scan-shift`, `clock-report`, `layout-report`, `antenna-strict`, `fourstate` and `frame384`, failing if any fails |
 | `make handoff`, `make read-views` | the hand-off views and their read-back, which times the netlist with each SPEF and SDC against sign-off's report in `build/signoff/spf` (`SIGNOFF_OUT`) |
 | `make view-compare` | the LEF, slice script, SDC and timing models of two hand-offs (`VIEW_BASE`, `VIEW_NEW`) |
 | `make lanes-check`, `make frame384`, `make fourstate` | RTL against the model at LANES = 13 and 21, a 384-row frame on the RTL (at most 1,728,000 cycles a frame), and an Icarus four-state run in which no control output is unknown after reset |
@@ -128,10 +137,19 @@ pending list, and `runs/` the run table, run records and pictures.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS signs the block
 off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Yosys with
-read_slang, OpenROAD, KLayout's Python module (`$PYTHON_EXE`, for the GDS patches and the picture),
-Verilator 5, Icarus Verilog 13 and Python 3 with numpy.
+read_slang, OpenROAD, KLayout (the `klayout` command for the strict antenna deck, and its Python
+module in `$PYTHON_EXE` for the GDS patches, the antenna cases and the picture), Verilator 5, Icarus
+Verilog 13 and Python 3 with numpy.
 
 ## Closed and open
+
+Closed in release 1.5 (`runs/sram_diodes.rst`):
+
+- Every SRAM input and every gate that an SRAM drives has an antenna diode of its own, placed before
+  global route and again by the ECO wherever repair splits a net. The strict deck finds nothing in the
+  final GDS, where the same flow without the diodes failed at 258.02 on Metal3 at
+  `u_bufs.u_cur1_ram.u_macro/A_ADDR[5]`.
+- The GDS needs no patch, so the GDS, the database and the DEF hold the same metal.
 
 Closed in release 1.4 (`runs/relayout.rst`):
 
@@ -150,10 +168,13 @@ Closed in release 1.4 (`runs/relayout.rst`):
 Open or not checked:
 
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`), and density is not checked.
-- One notch of the release database is filled by a GDS patch (`flow/drc_patches.csv`), because the
-  router's rules do not hold the kit's M2.b corner rule. The patch belongs to this database, and the
-  patch stage fails when a rebuild moves it.
-- The `rtl` check rests 32 of about 27,600 compare points on random cycles, not on proof.
+- The router's rules do not hold the kit's M2.b corner rule, which left one notch in release 1.4. The
+  patch stage stays, with an empty `flow/drc_patches.csv`. It checks that a patch touches exactly one
+  polygon, not that the polygon is the named net's.
+- The strict antenna deck takes 18 to 22 minutes of KLayout on one core. It sets no limit on a gate
+  once a diode or driver joins it, counts any diffusion over 0.16 um2 as a diode, and names the
+  instance that holds an item, not its pin. Ratios from 200 to 220 are printed as notes and pass.
+- The `rtl` check rests 33 of 28,056 compare points on random cycles, not on proof.
 - The `prev_` readiness bound of 24 cycles at 17 to 21 lanes (18 at 15) rests on an argument about the
   warp's read runs that is not a full proof, and on bench runs at 13, 17, 19 and 21 lanes (longest
   waits 10, 16, 17 and 17 cycles, before the slot mend). The bench itself runs 13 lanes. In one such
@@ -170,10 +191,20 @@ Open or not checked:
 - The LEF's antenna figures are whole-net totals on the pin layer, without a breakdown by layer.
 - The ECO aligns the gated branches once, before its reroute. On a trial layout of this RTL before the
   slot mend the skew after the reroute stayed at 0.512 ns, because the moves loaded the taps they
-  picked; the release run's layout read 0.338 ns. A second alignment on the probe's extraction was
+  picked; release 1.4's layout read 0.338 ns and release 1.5's 0.336 ns. A second alignment on the probe's extraction was
   written and tried on that trial, but it stopped on an escaped instance name before its reroute, so
   its effect is unknown, and it is not in the flow. Gate clock pins are not held to the register limit.
 - The blend's gated branch keeps the tree builder's leaves, since its registers spread over 3 mm.
 - The release database has no spare cells. The spare ECO ran only on release 1.3's database.
-- The hand-off views of release 1.4 were not compared with release 1.3's, which were not rebuilt. The
-  pin plan, outline and straps are the same, so the LEF's pins are, and its antenna figures are new.
+- The hand-off views of release 1.4 were not compared with release 1.3's, which were not rebuilt.
+- Release 1.5's views were compared (`make view-compare`) with those of the same flow without the
+  diodes at 6c378bc, built on 6 threads, not with release 1.4's own views, which were not rebuilt.
+  The LEF and slice script were equal, and the timing models moved by up to 0.25 ns in `func` and
+  0.41 ns in `shift` (`doc/integration.rst`).
+- `make selftest-checks` on the working build of 4405b97 caught 21 of its 22 bad inputs in 19 minutes.
+  The miss is the functional SDC with the SRAM clock latency: `read_views.sh` failed on it, but its
+  first line for `netlist_func_slow` named the worst hold slack (0.198 ns against sign-off's 0.183 ns),
+  not the endpoint count that the selftest looks for, so the selftest counts it as missed.
+- The ECO adds diodes in a capacitance round only where that round splits an SRAM net. No round ran in
+  the release run, so that path was tried only on a copy of the final database with two diodes
+  removed, where both came back, legalized.
