@@ -9,11 +9,11 @@ are in ``runs/signoff.rst``, and every run of the flow is in the run table of ``
 Release 1.5
 -----------
 
-``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` in a clean clone of 48cc128 with an empty
-build folder read **SIGNOFF PASS** (29 passed) 100 minutes after its start. Its final netlist, DEF and
-database equal, byte for byte, those of the working build of 4405b97, whose ``make signoff`` read
-OWN CHECKS PASS and failed only the record check, against release 1.4's figures. The commit that adds
-the clean clone's ``runs/signoff.csv`` is release 1.5 (``runs/signoff.rst``).
+Release 1.5 is commit 05ea446. ``make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record`` in a clean
+clone of 48cc128 with an empty build folder read **SIGNOFF PASS** (29 passed) and OWN CHECKS PASS (123
+minutes). Commit 05ea446 adds its ``runs/signoff.csv``, and the release-bar run at 05ea446 on the same
+database read SIGNOFF PASS (30 passed, the record check included). The final netlist, DEF and
+database equal, byte for byte, those of the working build of 4405b97 (``runs/signoff.rst``).
 
 Release 1.5 is release 1.4's design and flow with an antenna diode of its own beside every SRAM input
 and every gate that an SRAM drives (``runs/sram_diodes.rst``). The same flow without the diodes broke

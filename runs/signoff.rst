@@ -12,6 +12,22 @@ in the list), and sign-off read at 10:00::
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS spf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The own checks followed and ended at 10:23 (123 minutes in all)::
+
+   scan_shift: PASS, verilator with flops starting at 0, at 1 and at random, in 58 s
+   CLOCK REPORT PASSED
+   LAYOUT REPORT PASSED
+   ANTENNA STRICT PASS (no item above the cumulative ratio of 220, 0 notes, klayout 1074 s)
+   OWN CHECKS PASS
+
+Commit 05ea446 adds that run's ``runs/signoff.csv`` and changes only records, documents and
+``.ci/run``. The checkout was moved to it, and the release-bar run ``signoff run signoff/spf.toml
+--release -D flow=flow -j 5 --out build/signoff/release_spf`` on the same database (10:02 to 10:45,
+beside CI and the own checks) read::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS spf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The final netlist, DEF and database equal those of the working build of 4405b97, byte for byte. The
 GDS files differ as files and were not compared shape by shape. On that working build ``make signoff``
 read ``SIGNOFF FAIL`` on the record check alone (``excepted_endpoints: 1292, recorded as 1306``,

@@ -27,12 +27,12 @@ hold, with extracted parasitics and 5% OCV, and power at typ_1p20V_25C with the 
 workload run (`test=workload`). The block is flat, so every path is timed in one netlist with the
 parasitics of the whole layout.
 
-Release 1.5 was built by `make signoff NUM_CORES=8 SIGNOFF_J=8 SIGNOFF_ARGS=--record` in a clean clone
-of 48cc128 with an empty build folder, which read SIGNOFF PASS (29 passed) 100 minutes after its start,
-beside other runs. Its final netlist, DEF and database equal, byte for byte, those of the working
-build of 4405b97, whose `make signoff` read OWN CHECKS PASS and failed only the record check against
-release 1.4's figures. The commit that adds the run's `runs/signoff.csv` is release 1.5
-(`runs/signoff.rst`). The figures below are those of that database.
+Release 1.5 is commit 05ea446. It was built by `make signoff NUM_CORES=8 SIGNOFF_J=8
+SIGNOFF_ARGS=--record` in a clean clone of 48cc128 with an empty build folder, which read SIGNOFF PASS
+(29 passed) and OWN CHECKS PASS in 123 minutes, beside other runs. Commit 05ea446 adds that run's
+`runs/signoff.csv`, and the release-bar run `signoff run signoff/spf.toml --release` at 05ea446 on the
+same database read SIGNOFF PASS (30 passed, the record check included). The figures below are those
+of that database (`runs/signoff.rst`).
 
 | target | limit | release 1.5 database (run of 48cc128) |
 |---|---|---|
@@ -59,6 +59,7 @@ release's figures are in the [release accounts](runs/releases.rst).
 
 | release | commit | run built | signed off | verdict | account |
 |---|---|---|---|---|---|
+| 1.5 | 05ea446 | 48cc128 | `signoff/spf.toml` | SIGNOFF PASS, OWN CHECKS PASS | [Release 1.5](runs/releases.rst#release-1-5) |
 | 1.4 | 1bda3cf | 1e85b92, patch stage at f98fe88 | `signoff/spf.toml` | SIGNOFF PASS, OWN CHECKS PASS | [Release 1.4](runs/releases.rst#release-1-4) |
 | 1.3 | a102ce1 | 0acc531 | `signoff/spf.toml`, `signoff/spf_motion.toml` | SIGNOFF PASS at both, OWN CHECKS PASS on both | [Release 1.3](runs/releases.rst#release-1-3) |
 | 1.2 | d9a4520 | a69c690 | `signoff/spf.toml` | SIGNOFF PASS, OWN CHECKS PASS | [Release 1.2](runs/releases.rst#release-1-2) |
@@ -66,7 +67,9 @@ release's figures are in the [release accounts](runs/releases.rst).
 | 1.0 | e3e4a8b | 4228c89, rebuilt at e3e4a8b | `signoff/spf.toml` | SIGNOFF PASS, OWN CHECKS PASS | [Release 1.0](runs/releases.rst#release-1-0) |
 
 A release commit changes only records and documents against the commit that its run built, and its
-own `make signoff` passes with its `runs/signoff.csv`. Every earlier release stays buildable at its
+own `make signoff` passes with its `runs/signoff.csv`. Release 1.5's commit also changes `.ci/run`,
+which no stage reads, and its own sign-off was the release-bar `signoff run` on the clean clone's
+database, whose own checks had passed in the run that built it, not a second `make signoff`. Every earlier release stays buildable at its
 commit. The sign-off lines and worst paths of every release are in `runs/signoff.rst`.
 
 ### ECO scripts kept outside the build
@@ -85,15 +88,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 check, the strict antenna check on its drawn cases, the bench through `signoff run signoff/spf.toml
 --only lock,design,bench`, the mutants, the coverage, the four-state check, the flow through global
 placement with its log and floorplan checks, and `signoff run --early` on the placed database.
-`.ci/run` passed on a clean clone of commit 1a2d472 with an empty HOME in 19 minutes, beside two other
-runs.
+`.ci/run` passed on a clean clone of commit 05ea446 with an empty HOME in 14 minutes, beside a sign-off
+run.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, applies the ECO and the GDS patches,
 runs `signoff run signoff/spf.toml` on the result and then every own check, and fails when any of them
 fails. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On 8 threads the whole run
-reached SIGNOFF PASS 100 minutes after its start from an empty build folder (clean clone of 48cc128,
-beside other runs), and the own checks add about 25 minutes, 18 to 22 of them for the strict antenna
-deck. `make handoff` then writes the
+took 123 minutes from an empty build folder (release run of 48cc128, beside other runs): SIGNOFF PASS
+after 100 minutes, then the own checks, 18 to 22 minutes of them for the strict antenna deck. `make handoff` then writes the
 hand-off views and reads each back against that sign-off run.
 
 | target | what it does |
